@@ -1,0 +1,481 @@
+Siljan-CAE specification
+========================
+
+Siljan-CAE is a Conformer convolution-attention engine. It computes the
+matrix work of one streaming Conformer layer on chunks of 16 frames: the
+projections, the attention with relative positions and the causal depthwise
+convolution. The layer has width 256, four heads of 64, 32 frames of left
+context and a depthwise kernel of 15. Normalization, nonlinearities and
+residual additions belong to the normalization unit east of the engine, which
+takes every result from the result stream and returns what the next step needs
+on the activation stream.
+
+The engine is one hard macro on ASAP7 with a core clock of 941 ps
+(1.0625 GHz). It is built at two levels:
+
+* ``cae_tile``, hardened once and placed sixteen times. Tile *t* owns frame *t*
+  of the chunk, or channel *t* of a 16-channel group in a channel-major
+  projection.
+* ``cae_top``, which holds the sixteen tiles, the stream interfaces, the
+  sequencer, the AXI4-Lite registers, the broadcast and collection networks
+  and eight ``fakeram_256x128`` SRAMs.
+
+The ports, registers, commands and stream formats are given in the interface
+document (*Siljan-CAE interface*). This document gives the data flow, the
+numerics, the tile's micro-operations and the physical plan.
+
+Data flow
+---------
+
+Every cycle the top broadcasts one 128-bit vector (``bc_data``) and one
+micro-operation (``bc_op``) to all sixteen tiles, and scatters one byte
+(``sc_data``) to each tile. Each tile holds sixteen lanes. Lane *l* of tile *t*
+multiplies an 8-bit signed A operand by a 9-bit signed B operand and adds the
+product into its 32-bit accumulator. At the end of a group of cycles the
+accumulators are copied into snapshot registers, and the requantizer turns the
+snapshot into a vector of sixteen INT8 values. That vector goes into the
+tile's register file or into its output buffer. From the output buffer it is
+collected, either to the result stream (a drain) or back into a ring SRAM (a
+write-back).
+
+.. list-table:: Work mapping
+   :header-rows: 1
+
+   * - Operation
+     - A operand, lane *l*
+     - B operand, tile *t*
+     - Lane (*t*, *l*) accumulates
+     - Cycles
+   * - Projection, frame-major (Q, V, output, feed-forward)
+     - ``bc_data`` byte *l*: W[i][16g+l], a weight beat
+     - ``sc_data``: X[t][i], byte *t* of chunk word *i*
+     - Y[t][16g+l]
+     - *N* per group, 4,096 for 256 x 256
+   * - Projection, channel-major (K)
+     - ``bc_data`` byte *l*: X[l][i], chunk word *i*
+     - ``sc_data``: W[i][16g+t], byte *t* of a weight beat
+     - K[l][16g+t], a key-ring word
+     - *N* per group
+   * - Position scores
+     - ``bc_data`` byte *l*: P[16b+l][d], a weight beat
+     - Q[t][d] from the register file plus bias v[d] on ``sc_data``
+     - R[t][16b+l]
+     - 64 per block of 16 positions
+   * - Content scores
+     - ``bc_data`` byte *l*: K[16jb+l][64h+d], a key-ring word
+     - Q[t][d] from the register file plus bias u[d] on ``sc_data``
+     - S[t][16jb+l]
+     - 64 per block of 16 keys
+   * - Weighted sum
+     - ``bc_data`` byte *l*: V[j][64h+16db+l], a value-ring word
+     - p[t][j] from the register file, zero-extended
+     - O[t][64h+16db+l]
+     - 16 per valid key block
+   * - Depthwise convolution
+     - chain register byte *l*: x[t-k][16g+l]
+     - ``bc_data`` byte *l*: w[k][16g+l], a weight beat
+     - y[t][16g+l]
+     - 31 per group (16 fill, 15 taps)
+
+The B operand is 9 bits wide because a UINT8 probability and the sum of a
+query byte and a bias byte do not fit in INT8.
+
+Numerics
+--------
+
+All values are integers, and the reference model (``model/cae_model.py``)
+is the definition wherever this text is unclear.
+
+Products and accumulation
+    A is INT8, B is a signed 9-bit value. The product is exact and the
+    accumulator is a 32-bit two's-complement register that wraps. No test
+    case comes near the wrap: 256 products of at most 2^16 in magnitude, or
+    48 of at most 255 x 128, fit with margin.
+
+Requantization
+    ``y = sat8(rne(acc * scale, shift))``. ``scale`` is an unsigned 16-bit
+    value, ``shift`` is 0 to 47, and ``acc * scale`` is exact (48 bits).
+    ``rne(v, s)`` divides by 2^s and rounds to the nearest integer, ties to
+    the even one. ``sat8`` clamps to -128 .. 127.
+
+Combined scores
+    ``c = sat8(y + f)``, where ``y`` is the requantized content score and
+    ``f`` the aligned position score byte from the funnel register.
+
+Exponent
+    ``E(d) = F[d mod 16] >> (d div 16)`` for ``d`` in 0 .. 255, with the
+    table ``F[k] = round(2^15 * 2^(-k/16))``:
+
+    32768, 31379, 30048, 28774, 27554, 26386, 25268, 24196, 23170, 22188,
+    21247, 20347, 19484, 18658, 17867, 17109.
+
+    A score unit is therefore 1/16 of a factor of two.
+
+Online softmax
+    Each tile keeps a running maximum ``m`` (INT8), a running sum ``s``
+    (unsigned, 21 bits used) and an empty flag. Clearing sets the flag.
+    Accumulating a vector ``x[0..15]`` with block maximum ``bm`` gives, when
+    empty, ``m' = bm`` and ``s' = sum E(m' - x[l])``; otherwise
+    ``m' = max(m, bm)`` and
+    ``s' = ((s * E(m' - m)) >> 15) + sum E(m' - x[l])``.
+
+Probabilities
+    Finishing computes ``R = floor(255 * 2^23 / s)``, at most 16 bits since
+    ``s`` is at least 32768. Each score ``x`` then becomes
+    ``p = min(255, (E(m - x) * R + 2^22) >> 23)``, an unsigned byte.
+
+Relative positions
+    Keys are numbered ``j = 0 .. 47`` in the order oldest chunk slot first,
+    so the current chunk's frames are keys 32 to 47 and query frame *t* is
+    key ``32 + t``. The position index of query *t* and key *j* is
+    ``r = 47 + t - j`` (0 .. 62), that is the distance ``(32 + t) - j`` plus 15.
+    Position embeddings ``P[r][d]`` come in four blocks of 16 positions
+    (``r = 63`` is computed and never used).
+
+For key block *jb* (keys ``16jb .. 16jb+15``) the positions needed by query
+*t* lie in position blocks ``lo = 2 - jb`` and ``hi = 3 - jb``. With the two
+position vectors of tile *t* placed side by side as a 32-byte window
+(``lo`` in bytes 0 to 15, ``hi`` in bytes 16 to 31), key ``16jb + l`` needs
+window byte ``t + 15 - l``. The funnel makes exactly this selection, with the
+offset taken from ``tile_id``.
+
+Tile
+----
+
+Micro-operation
+~~~~~~~~~~~~~~~
+
+``bc_op`` is 60 bits wide. A cycle with ``bc_valid`` low is a no-operation
+whatever ``bc_op`` holds. The fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``mac``
+     - every lane multiplies A by B and accumulates
+   * - 1
+     - ``clr``
+     - with ``mac``, the accumulator takes the product alone
+   * - 2
+     - ``asel``
+     - A operand: 0 ``bc_data`` byte *l*, 1 chain register byte *l*
+   * - 4:3
+     - ``bsel``
+     - B operand: 0 ``sc_data`` signed; 1 register file byte (read port 2)
+       plus ``sc_data``, both signed; 2 register file byte (read port 2)
+       zero-extended; 3 ``bc_data`` byte *l* signed
+   * - 7:5
+     - ``ra0``
+     - read port 0 entry (funnel low half, probability source)
+   * - 10:8
+     - ``ra1``
+     - read port 1 entry (funnel high half)
+   * - 13:11
+     - ``ra2``
+     - read port 2 entry (B operand)
+   * - 17:14
+     - ``rb2``
+     - read port 2 byte (B operand)
+   * - 18
+     - ``snap``
+     - after this operation's product is accumulated, copy the accumulators
+       to the snapshot, swap the scale banks and start the requantizer;
+       ``imm[5:0]`` is the shift
+   * - 19
+     - ``rqrf``
+     - requantizer destination: 0 output buffer, 1 register file entry
+       ``wa0``
+   * - 20
+     - ``rqscore``
+     - add the funnel register to the requantized vector (saturating) and
+       accumulate the result into the softmax
+   * - 21
+     - ``rqtile``
+     - every lane uses scale entry ``tile_id`` instead of entry *l*
+   * - 24:22
+     - ``wa0``
+     - write port 0 entry (requantizer and probability results)
+   * - 25
+     - ``we1``
+     - write ``bc_data`` into entry ``wa1`` through write port 1
+   * - 28:26
+     - ``wa1``
+     - write port 1 entry
+   * - 29
+     - ``sw``
+     - write ``imm`` into the filling scale bank at its pointer, and advance
+       the pointer (ignored when ``snap`` is set)
+   * - 45:30
+     - ``imm``
+     - scale value, or the shift with ``snap``
+   * - 46
+     - ``chs``
+     - the chain register loads ``chain_in_data`` and ``chain_in_valid``
+   * - 47
+     - ``fun``
+     - the funnel register loads the window of entries ``ra0`` (low) and
+       ``ra1`` (high) at offset ``(tile_id + foff) mod 16``
+   * - 51:48
+     - ``foff``
+     - funnel offset added to ``tile_id``
+   * - 53:52
+     - ``sm``
+     - softmax: 0 none, 1 clear, 2 finish (reciprocal), 3 probabilities of
+       entry ``ra0`` into entry ``wa0``
+   * - 54
+     - ``col``
+     - the tile addressed by ``ctile`` copies its output buffer to
+       ``col_data``
+   * - 58:55
+     - ``ctile``
+     - collected tile
+   * - 59
+     - reserved
+     - zero
+
+Timing
+~~~~~~
+
+Cycle E0 is the cycle in which an operation is held in the tile's input
+registers, together with the ``bc_data`` and ``sc_data`` of the same beat.
+Register file read selects are decoded from the ``bc_op`` pins and registered
+one-hot at the input stage, so a read in E0 is an AND-OR of eight entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Takes effect at the end of
+   * - Lane operand registers load A and B
+     - E0
+   * - Product register loads
+     - E1
+   * - Accumulator, and with ``snap`` the snapshot, loads
+     - E2
+   * - Write port 1, chain register, funnel register, scale write
+     - E0
+   * - ``col_data`` and ``col_valid`` of the addressed tile load
+     - E0
+   * - Requantizer result written to the register file or the output buffer
+     - E0 + 24 of the ``snap`` operation
+   * - Softmax accumulation of a combined score vector complete
+     - E0 + 48 of the ``snap`` operation
+   * - Reciprocal ready after ``sm`` = 2
+     - E0 + 24
+   * - Probability vector written after ``sm`` = 3
+     - E0 + 20
+
+A read in E0 sees every write that took effect at the end of an earlier
+cycle. ``col_data`` of a tile that is not addressed is zero, so that the
+collection network can merge by OR. ``col_valid`` is high for exactly the
+cycle after a ``col`` addressed to the tile.
+
+The sequencer keeps these rules, and the tile does not check them: the
+snapshot is not taken again within 24 cycles, no probability operation is
+issued within 24 cycles of a finish or 20 of another probability operation,
+and write port 0 is never due to take two results at the end of one cycle.
+
+Chain
+~~~~~
+
+The chain register is the only register between ``chain_in`` and
+``chain_out``, so a row moves one tile per cycle, and it moves only on
+operations with ``chs`` set. All tiles receive the same ``bc_op``, so they
+shift or hold together. A row that arrives with ``chain_in_valid`` low is read
+as zero by the lanes. For a group of the depthwise convolution, the top feeds
+T0 the rows x[15], x[14], ..., x[0] (16 fill operations), after which tile *t*
+holds x[t]. Tap *k* is a ``mac`` with ``asel`` = 1, ``bsel`` = 3 and
+``bc_data`` = w[k]; taps 0 to 13 also shift in the history row x[-1-k], so
+that tap *k* + 1 sees x[t-k-1].
+
+Scale register
+~~~~~~~~~~~~~~
+
+The scale register holds two banks of sixteen 16-bit entries. Operations with
+``sw`` fill one bank, entry by entry from 0. A ``snap`` makes the filled bank
+the requantizer's bank, points the other bank's pointer at entry 0 and starts
+filling that one. The requantizer reads its bank for the 24 cycles after the
+snapshot, while the next group's scales fill the other bank.
+
+Reset
+~~~~~
+
+``rst`` is synchronous and active high, and reaches every tile through the
+broadcast stages. It clears the operation registers, ``col_valid``,
+``col_data``, ``chain_out_valid``, the scale pointers and bank select, the
+requantizer and probability sequencers and the softmax empty flag. The
+register file, accumulators, snapshot, scale entries and chain data are not
+reset, because no result depends on their contents before they are written.
+
+Top
+---
+
+Sequencer
+~~~~~~~~~
+
+The host writes commands through the AXI4-Lite registers into a four-entry
+command queue. The sequencer takes one command at a time and runs it as a
+loop of micro-operations, with the SRAM reads, stream beats and collections
+that go with them. The commands, their encoding and the stream data they take
+are listed in the interface document.
+
+An operation is issued only when every beat it needs is held: its weight beat
+in the weight FIFO, and its scale or bias beat in the activation buffer. An
+SRAM read is issued together with its operation and is delayed to meet it at
+the broadcast root. When a beat is missing the sequencer issues nothing that
+cycle (``bc_valid`` low), so the lanes, the chain and every counter hold.
+
+The sequencer keeps:
+
+* the ring slot (0 to 2) and the number of valid ring frames (0, 16, 32
+  or 48). Key block *jb* of a head lives in slot ``(slot + jb + 1) mod 3``
+  and is valid when ``48 - 16*jb`` is at most the valid count;
+* the number of valid history frames (0 or 14). History row x[-m] is valid
+  when *m* is at most that count. An invalid row is sent on the chain with
+  ``chain_in_valid`` low and reads as zero;
+* the output-buffer state: whether a result group is held in the output
+  buffers, and which tiles have been drained since.
+
+A command that would write the output buffers waits before its ``snap`` until
+every tile of the previous result group has been drained, or has been written
+back. Between two commands the sequencer waits 48 cycles after the last
+operation of a command that has a ``snap`` or ``sm`` operation, so that every
+result and the softmax state are complete before the next command reads
+them.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Count
+     - Contents
+     - Word at address *a*
+   * - Key ring
+     - 3
+     - one chunk slot each
+     - 16 keys of channel *a*
+   * - Value ring
+     - 3
+     - one chunk slot each
+     - 16 channels (group ``a div 16``) of frame ``a mod 16``
+   * - Convolution history
+     - 1
+     - the last 14 frames of the convolution input
+     - 16 channels (group ``a div 16``) of frame x[-1 - (a mod 16)];
+       addresses with ``a mod 16`` of 14 or 15 are unused
+   * - Input chunk
+     - 1
+     - 16 frames x 256 channels
+     - transposed load: 16 frames of channel *a*; frame-major load:
+       16 channels (group ``a div 16``) of frame ``a mod 16``
+
+Each SRAM is 256 words of 128 bits with one port and sits behind a wrapper
+module with registered address, data and enables and a read register beside
+the macro. The kit's simulation model of ``fakeram_256x128`` ORs each write
+into the old word, so simulation uses the project's own model of the same
+ports, which overwrites (``models/fakeram_256x128.v``).
+
+Networks
+~~~~~~~~
+
+The broadcast network has a root register at the spine centre, four quarter
+banks (each under the middle of four tiles) and the tile input registers.
+``bc_data``, ``bc_op``, ``bc_valid``, ``sc_data`` and the tile reset take the
+same three stages to every tile.
+
+The collection network has a register bank under each tile's pins, an OR
+merge per quarter, an OR merge at the spine centre and the east end. Only the
+addressed tile drives a non-zero ``col_data``. The network ends either in the
+result FIFO (a drain) or in the write port of a ring SRAM (a write-back).
+
+Drain latency is counted from the edge that samples ``drain_valid`` high with
+``drain_ready`` high to the edge after which the first beat is valid on
+``m_res_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - drain request register at the east edge
+   * - 2
+     - broadcast root at the spine centre
+   * - 3
+     - quarter bank
+   * - 4
+     - tile input register
+   * - 5
+     - tile ``col_data`` register, from the output buffer
+   * - 6
+     - collection register under the tile
+   * - 7
+     - quarter merge
+   * - 8
+     - centre merge
+   * - 9
+     - ``m_res_data`` register at the east edge
+
+Nine cycles are planned against the limit of 12, and every tile takes the same
+number of stages.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - everything except the AXI4-Lite slave and registers
+   * - ``axi_clk``
+     - 1,882 ps
+     - AXI4-Lite slave and registers
+
+``axi_clk`` is ``clk`` divided by two outside the engine. It rises with every
+second rising edge of ``clk``, so paths between the domains are ordinary
+synchronous paths and are timed.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite domain. Each
+is asserted asynchronously and released through a two-stage synchronizer of
+``DFFASRHQNx1`` flops in its own domain. These flops are off the scan chains
+and are bypassed from the port when ``test_mode`` is high. All other flops use
+synchronous reset. Every ready output and ``m_res_valid`` is forced low while
+the reset of the logic behind it is asserted, as the interface document
+states port by port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``axi_clk`` 1,882 ps
+   * - ``capture``
+     - 1
+     - 0
+     - as in ``func``
+   * - ``shift``
+     - 1
+     - 1
+     - both at 5.0 ns
+
+Every flop except the reset synchronizers is on a scan chain, and each chain
+stays in one clock domain. Each tile has two chains and the top has four of its
+own, so the top has 36 chains. Each lane has one integrated clock gate, whose
+test enable is driven by ``scan_en``. Clock gates, synchronizers and SRAMs are
+instantiated only inside their wrapper modules.

@@ -1,0 +1,53 @@
+include = "signoff/cae_top.limits.toml"
+design = "designs/cae_top.json"
+patience = 6
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/cae_top/1_synth.v"
+odb = "build/cae_top/6_final.odb"
+gds = "build/cae_top/6_final.gds"
+
+# Modes, chosen in the SDC by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/cae_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cae_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cae_top.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = "models/fakeram_256x128.v"
+
+[[macro]]
+name = "cae_tile"
+lef = "build/cae_tile/views/cae_tile.lef"
+gds = "build/cae_tile/6_final.gds"
+lib = { slow = "build/cae_tile/views/cae_tile_ss.lib", typical = "build/cae_tile/views/cae_tile_tt.lib", fast = "build/cae_tile/views/cae_tile_ff.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset ports drive the resets directly"
