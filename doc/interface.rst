@@ -261,9 +261,11 @@ their requests.
 group (every tile's vector written), the result FIFO has room for every beat
 already in flight plus this one, and the core is out of reset.
 
-The first beat of a drain is valid on ``m_res_data`` at the ninth rising edge
-of ``clk`` after the edge that accepted the request, when the result FIFO is
-empty and ``m_res_ready`` is high. The latency is the same for every tile.
+The drain request register loads at the edge that accepts the request, and
+``m_res_data`` loads eight rising edges of ``clk`` later, when the result FIFO
+is empty and ``m_res_ready`` is high. A request offered in cycle *n* therefore
+gives its beat in cycle *n* + 9, which is the drain latency of nine cycles. It
+is the same for every tile.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -348,7 +350,7 @@ of ``axi_clk``, the read returns the value from before the write.
      - RW
      - 0
      - command word 2; a write pushes ``{CMD2, CMD1, CMD0}`` into the
-       command queue
+       command queue, which holds four commands besides the one running
    * - 0x01C
      - ``DONE``
      - RO
