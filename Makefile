@@ -3,10 +3,39 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL := $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
+BENCH_RUNS := workload attention convolution first_chunks stalls axi resets drain rfload
 
-.PHONY: all cases bench tile top signoff clean
+.PHONY: all cases bench xcheck ci signoff clean
 
 all: tile top
+
+# Testbench cases from the reference model
+cases:
+	python3 model/cae_cases.py
+
+# Testbench on the RTL, every run
+$(BUILD)/bench/Vcae_tb: tb/cae_tb.sv $(RTL) models/fakeram_256x128.v
+	@mkdir -p $(BUILD)/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module cae_tb -Mdir $(BUILD)/bench \
+		tb/cae_tb.sv $(RTL) models/fakeram_256x128.v $(CELL_MODELS) > $(BUILD)/bench/build.log 2>&1 \
+		|| { grep %Error $(BUILD)/bench/build.log | head; exit 1; }
+
+bench: $(BUILD)/bench/Vcae_tb
+	@failed=0; for run in $(BENCH_RUNS); do \
+		$(BUILD)/bench/Vcae_tb +test=$$run +period_ns=0.941 > $(BUILD)/bench/$$run.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$run.log | tail -1); \
+		echo "bench $$run: $${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+# Four-state check of the control outputs after reset
+xcheck:
+	scripts/xcheck.sh $(BUILD)/xcheck
+
+ci:
+	scripts/ci_steps.sh
 
 -include flow/tile.mk
 -include flow/top.mk

@@ -1,0 +1,64 @@
+// Result FIFO and output register
+
+module cae_result (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+    input  wire         beat_valid,
+    input  wire [127:0] beat_data,
+    input  wire         m_res_ready,
+    output reg  [127:0] m_res_data,
+    output wire         m_res_valid,
+    output wire         beat_leave
+);
+
+    reg out_valid;
+
+    wire output_clk;
+
+    wire [127:0] head;
+    wire         empty;
+
+    wire load = ~out_valid | beat_leave;
+    wire bypass = load & empty;
+
+    assign m_res_valid = out_valid & ~rst;
+    assign beat_leave = m_res_valid & m_res_ready;
+
+    // Nine entries and the output register cover the ten-cycle credit loop
+    cae_fifo #(
+        .WIDTH(128),
+        .DEPTH(9),
+        .INDEX_BITS(4)
+    ) result_fifo (
+        .clk(clk),
+        .rst(rst),
+        .scan_en(scan_en),
+        .push(beat_valid & ~bypass),
+        .push_data(beat_data),
+        .pop(load & ~empty),
+        .head(head),
+        .empty(empty),
+        .count()
+    );
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+        end else if (load) begin
+            out_valid <= ~empty | beat_valid;
+        end
+    end
+
+    cae_clock_gate gate (
+        .clk(clk),
+        .enable(load),
+        .scan_en(scan_en),
+        .gated_clk(output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        m_res_data <= empty ? beat_data : head;
+    end
+
+endmodule

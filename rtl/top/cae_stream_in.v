@@ -1,0 +1,71 @@
+// Stream input stage
+
+module cae_stream_in #(
+    parameter CREDITS = 5,
+    parameter LIMITED = 0
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [127:0] s_data,
+    input  wire         s_valid,
+    output wire         s_ready,
+    input  wire         credit_return,
+    input  wire         start,
+    input  wire [8:0]   start_count,
+    input  wire         start_direct,
+    output reg  [127:0] data,
+    output reg          valid,
+    output reg          direct
+);
+
+    reg       ready_q;
+    reg [3:0] credits;
+    reg [8:0] remaining;
+    reg       direct_mode;
+    reg       credit_back;
+
+    wire accept = s_valid & s_ready;
+    wire takes_credit = accept & ~direct_mode;
+
+    // Count free places in the buffer behind the hop. A credit is returned when the sequencer
+    // reserves a beat, and the return register delays it until the place is free.
+    wire [3:0] credits_returned = credits + {3'd0, credit_back};
+    wire [3:0] credits_next = credits_returned - {3'd0, takes_credit};
+
+    // Count the beats still owed to the running command
+    wire [8:0] remaining_next = start ? start_count : remaining - {8'd0, accept};
+    wire       direct_next = start ? start_direct : direct_mode;
+
+    // Work out both outcomes of the handshake from registers, so the port only selects
+    wire credit_left = takes_credit ? (credits_returned > 4'd1) : (credits_returned != 4'd0);
+    wire beat_left = accept ? (remaining > 9'd1) : (remaining != 9'd0);
+    wire owed = (LIMITED == 0) | (start ? (start_count != 9'd0) : beat_left);
+
+    assign s_ready = ready_q & ~rst;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ready_q <= 1'b0;
+            credits <= CREDITS;
+            credit_back <= 1'b0;
+            remaining <= 9'd0;
+            direct_mode <= 1'b0;
+            valid <= 1'b0;
+            direct <= 1'b0;
+        end else begin
+            ready_q <= owed & (direct_next | credit_left);
+            credits <= credits_next;
+            credit_back <= credit_return;
+            remaining <= remaining_next;
+            direct_mode <= direct_next;
+            valid <= accept;
+            direct <= direct_mode;
+        end
+    end
+
+    // Load the data register every cycle, valid marks a beat
+    always @(posedge clk) begin
+        data <= s_data;
+    end
+
+endmodule
