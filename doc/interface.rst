@@ -243,11 +243,16 @@ holds valid and data until then, and ready may change at any time. The
 engine's ready outputs come from registers and are forced low during a core
 reset.
 
+The weight stream runs ahead of the commands: ``s_wgt_ready`` is high whenever
+the five-entry weight FIFO has room, so beats of later commands can be
+accepted early. ``s_act_ready`` is high only while the running command is
+still owed activation beats (the beats of a LOAD, the scale beats of PROJ,
+PROJK and CONV, and the bias beats of POS and CONTENT) and the buffer behind
+the port has room. Activation beats offered between commands wait.
+
 Each command takes its beats in the fixed order given below. A stream may
 stall at any point: the sequencer issues an operation only when its beats are
-held, so a stall delays the results and never changes them. The weight FIFO
-holds four beats, so the weight stream can run a full cycle ahead of the
-sequencer.
+held, so a stall delays the results and never changes them.
 
 Drain and results
 -----------------
@@ -386,7 +391,8 @@ ignored by it.
      - attention head *h*
    * - ``dest``
      - CMD0[15:14]
-     - PROJ destination: 0 output buffer, 1 register file, 2 value ring
+     - PROJ destination: 0 output buffer, 1 register file, 2 value ring;
+       3 acts as 0
    * - ``entry``
      - CMD0[18:16]
      - register file entry written
@@ -583,7 +589,14 @@ RFLOAD
 
 Key block *jb* is valid when ``48 - 16 jb`` is at most the valid ring frames,
 and lives in ring slot ``(slot + jb + 1) mod 3``. The current slot is the one
-that PROJK and PROJ with ``dest`` 2 write.
+that PROJK and PROJ with ``dest`` 2 write. A POS whose ``kblock`` is 3, or a
+CONTENT whose ``index`` is above 2, is skipped.
+
+Group numbers ``g0 + k`` wrap at 16, register file entries ``entry + k`` and
+query entries ``qbase + k`` wrap at 8, and chunk word addresses wrap at 256.
+CONV and HCOPY ignore ``base``. SMAX with no valid key block does nothing,
+and SMAX or WSUM on a softmax that has accumulated nothing since it was
+cleared gives undefined probabilities.
 
 Resets
 ------
@@ -597,12 +610,14 @@ Resets
      - The core domain resets: the command queue empties and queued
        commands are lost, the sequencer stops, the stream buffers, weight
        FIFO, result FIFO and beats in flight are emptied, the valid ring and
-       history frames and the slot go to 0, every tile resets. SRAM contents
-       are kept. ``s_act_ready``, ``s_wgt_ready``, ``drain_ready`` and
+       history frames and the slot go to 0, every tile resets and its softmax
+       is left cleared. SRAM contents, register files and output buffers are
+       kept. ``s_act_ready``, ``s_wgt_ready``, ``drain_ready`` and
        ``m_res_valid`` are low from the assertion. ``s_axi_awready``,
        ``s_axi_wready`` and ``s_axi_arready`` are low too, so no register
        access is accepted while the sequencer is in reset; an access whose
-       address was accepted before completes normally. ``CTRL``, ``IRQ`` and
+       address was accepted before completes normally, except that a CMD2
+       write completed during the reset pushes nothing. ``CTRL``, ``IRQ`` and
        ``CMD0`` to ``CMD2`` keep their values.
    * - ``axi_rst_n`` low, ``rst_n`` high
      - The AXI4-Lite slave and its registers reset: ``CTRL``, ``IRQ`` and
@@ -612,5 +627,6 @@ Resets
    * - Release
      - A reset is released through its two-stage synchronizer. The ready
        outputs rise at most four rising edges of their clock after the
-       release, and a transfer offered from the first cycle after the release
+       release (``s_act_ready`` once a command is owed beats, as *Streams*
+       states), and a transfer offered from the first cycle after the release
        is accepted as soon as ready is high, with its normal outcome.

@@ -301,13 +301,15 @@ the requantizer's bank, points the other bank's pointer at entry 0 and starts
 filling that one. The requantizer reads its bank for the 24 cycles after the
 snapshot, while the next group's scales fill the other bank.
 
+When both write ports address one entry in the same cycle, write port 1 wins.
+
 Reset
 ~~~~~
 
 ``rst`` is synchronous and active high, and reaches every tile through the
 broadcast stages. It clears the operation registers, ``col_valid``,
 ``col_data``, ``chain_out_valid``, the scale pointers and bank select, the
-requantizer and probability sequencers and the softmax empty flag. The
+requantizer and probability sequencers, and sets the softmax empty flag. The
 register file, accumulators, snapshot, scale entries and chain data are not
 reset, because no result depends on their contents before they are written.
 

@@ -639,7 +639,7 @@ module cae_sequencer (
                     step_last <= {6'd0, ring_blocks};
                 end
                 COMMAND_WSUM: begin
-                    step_last <= {2'd0, ring_blocks, 4'hf};
+                    step_last <= {2'd0, ring_blocks, 4'h0} - 8'd1;
                 end
                 COMMAND_HCOPY: begin
                     step_last <= 8'd13;
