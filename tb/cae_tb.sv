@@ -45,6 +45,15 @@ module cae_tb;
   // A ready that rises at the fourth edge after a release is sampled high at the fifth
   localparam longint RELEASE_EDGES = 5;
 
+  // A command pushed into an idle engine starts within two edges of its queue push, which
+  // follows the write response by up to two edges. Its ready register rises at the next
+  // edge, and the beat offered from the start is accepted at the one after.
+  localparam longint COMMAND_START_EDGES = 8;
+
+  // LOAD of a transposed chunk, as the small case begins, and CMD1 bits that LOAD ignores
+  localparam logic [31:0] LOAD_TRANSPOSED = {12'h0, 1'b1, 15'h0, 4'd1};
+  localparam logic [31:0] IGNORED_BY_LOAD = 32'h0F3C_96A5;
+
   // Clocks and resets
   real period_ns = 0.941;
   real high_ns;
@@ -491,6 +500,9 @@ module cae_tb;
   longint write_address_edge = 0;
   longint write_data_edge = 0;
   longint read_address_edge = 0;
+  longint write_address_cycle = 0;
+  longint write_data_cycle = 0;
+  longint write_response_cycle = 0;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, input int address_delay = 0, input int data_delay = 0,
@@ -508,6 +520,7 @@ module cae_tb;
           if (axi_abandon) break;
           if (write_address_taken) begin
             write_address_edge = axi_cycle;
+            write_address_cycle = cycle;
             break;
           end
         end
@@ -523,6 +536,7 @@ module cae_tb;
           if (axi_abandon) break;
           if (write_data_taken) begin
             write_data_edge = axi_cycle;
+            write_data_cycle = cycle;
             break;
           end
         end
@@ -541,6 +555,7 @@ module cae_tb;
         if (axi_abandon) break;
         if (write_response_taken) begin
           response = taken_bresp;
+          write_response_cycle = cycle;
           break;
         end
       end
@@ -972,11 +987,11 @@ module cae_tb;
   endtask
 
   // Push every command of the case, polling STATUS so that none is pushed into a full queue
-  task automatic push_commands();
+  task automatic push_commands(input int first = 0);
     logic [1:0] response;
     known_queued = 4;
-    commands_pushed = 0;
-    for (int index = 0; index < command_count; index++) begin
+    commands_pushed = first;
+    for (int index = first; index < command_count; index++) begin
       if (core_abort) break;
 
       // Start the measured projection from an idle engine
@@ -1379,30 +1394,37 @@ module cae_tb;
     expect_register(ADDRESS_CMD2, 32'h0, '1, "CMD2 holds the last value written");
   endtask
 
-  // Check the first beats after a core reset are accepted quickly
-  task automatic check_stream_release();
-    longint activation_edge;
-    longint weight_edge;
-    activation_edge = -1;
-    weight_edge = -1;
+  // Record the first stream beats accepted after a core reset is released
+  longint release_cycle = -1;
+  longint first_activation_cycle = -1;
+  longint first_weight_cycle = -1;
+
+  task automatic watch_stream_release();
+    release_cycle = cycle;
+    first_activation_cycle = -1;
+    first_weight_cycle = -1;
     for (int edge_number = 1; edge_number <= 400; edge_number++) begin
-      if (activation_edge >= 0 && weight_edge >= 0) break;
+      if (first_activation_cycle >= 0 && first_weight_cycle >= 0) break;
       step_clk();
-      if (activation_edge < 0 && activation_taken) activation_edge = longint'(edge_number);
-      if (weight_edge < 0 && weight_taken) weight_edge = longint'(edge_number);
+      if (first_activation_cycle < 0 && activation_taken) first_activation_cycle = cycle;
+      if (first_weight_cycle < 0 && weight_taken) first_weight_cycle = cycle;
     end
-    $display("resets: first activation beat at edge %0d and first weight beat at edge %0d after the release", activation_edge, weight_edge);
-    if (activation_count > 0 && (activation_edge < 0 || activation_edge > RELEASE_EDGES)) fail($sformatf("activation beat offered at the release of rst_n accepted at edge %0d, after s_act_ready should have risen", activation_edge));
-    if (weight_count > 0 && (weight_edge < 0 || weight_edge > RELEASE_EDGES)) fail($sformatf("weight beat offered at the release of rst_n accepted at edge %0d, after s_wgt_ready should have risen", weight_edge));
   endtask
 
   // Each reset alone in mid-traffic
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] saved_command [3];
+    logic [31:0] kept_command2;
     logic [1:0] response;
+    logic [1:0] kept_response;
     logic [1:0] write_response;
+    logic [1:0] push_response;
     longint release_axi_cycle;
+    longint ctrl_data_edge;
+    longint kept_read_edge;
+    longint push_accept_cycle;
+    longint push_response_cycle;
     int handshakes_before;
 
     // Start a projection
@@ -1414,9 +1436,20 @@ module cae_tb;
     read_done_base();
     start_traffic();
     push_commands();
+
+    // Queue a RING that the reset must drop, with CMD2 bits that RING ignores
+    push_command({32'h3C5A_0F96, 32'h0, 28'h0, 4'(OP_RING)}, response);
+    if (response !== OKAY) fail($sformatf("push of RING behind the projection answered %b", response));
+
+    // Leave CMD0 and CMD1 holding the LOAD that a write of CMD2 alone pushes after the reset
+    write_register(ADDRESS_CMD0, LOAD_TRANSPOSED);
+    write_register(ADDRESS_CMD1, IGNORED_BY_LOAD);
     read_register(ADDRESS_CMD0, saved_command[0]);
     read_register(ADDRESS_CMD1, saved_command[1]);
     read_register(ADDRESS_CMD2, saved_command[2]);
+    read_register(ADDRESS_STATUS, value);
+    $display("resets: STATUS %h before rst_n", value);
+    if (value[4:2] == 3'd0) fail("no command was queued when rst_n was asserted");
 
     // Wait until a drain is in flight
     while (!(results_received >= 36 && pending.size() != 0 && weight_index < weight_count)) begin
@@ -1424,9 +1457,21 @@ module cae_tb;
       if (results_received >= result_count) break;
     end
 
-    // Start a write of CTRL and assert rst_n between its address and its data
+    // Start a write of CTRL and assert rst_n between its address and its data. The push of
+    // the LOAD follows on the write channel as soon as the CTRL write is done, once the read of
+    // CMD2 offered during the reset has been accepted, so that the read sees the kept value.
+    read_address_edge = -1;
     fork
-      axi_write(ADDRESS_CTRL, 32'h1, 4'hF, write_response, 0, 3);
+      begin
+        axi_write(ADDRESS_CTRL, 32'h1, 4'hF, write_response, 0, 3);
+        ctrl_data_edge = write_data_edge;
+        while (read_address_edge < 0) step_axi();
+        axi_write(ADDRESS_CMD2, command_memory[0][95:64], 4'hF, push_response);
+        push_accept_cycle = write_address_cycle > write_data_cycle ? write_address_cycle : write_data_cycle;
+        push_response_cycle = write_response_cycle;
+        commands_pushed = 1;
+        $display("cycle %0d: resets: LOAD pushed by CMD2 alone, write accepted at cycle %0d, response at cycle %0d", cycle, push_accept_cycle, push_response_cycle);
+      end
       begin
         forever begin
           step_axi();
@@ -1440,14 +1485,18 @@ module cae_tb;
         while (traffic_running != 0) step_clk();
         pending.delete();
 
-        // Offer the small case and a register read while the core is in reset
+        // Offer the streams of the small case and a register read while the core is in reset
         load_case("small");
+        if (command_memory[0][63:0] !== {32'h0, LOAD_TRANSPOSED}) fail("the small case no longer begins with a transposed LOAD");
         results_received = 0;
         drains_requested = 0;
         weight_limit = weight_count;
         start_traffic();
         fork
-          axi_read(ADDRESS_ID, value, response);
+          begin
+            axi_read(ADDRESS_CMD2, kept_command2, kept_response);
+            kept_read_edge = read_address_edge;
+          end
           begin
             repeat (20) step_clk();
             #(period_ns * 0.3);
@@ -1455,32 +1504,54 @@ module cae_tb;
             release_axi_cycle = axi_cycle;
             $display("cycle %0d: rst_n released", cycle);
             fork
-              check_stream_release();
+              watch_stream_release();
             join_none
           end
         join
       end
     join
 
-    // Check both accesses completed after the release
+    // Check both accesses offered during the reset completed after the release
     $display("resets: write data accepted at axi edge %0d and read address at axi edge %0d after the release",
-             write_data_edge - release_axi_cycle, read_address_edge - release_axi_cycle);
+             ctrl_data_edge - release_axi_cycle, kept_read_edge - release_axi_cycle);
     if (write_response !== OKAY) fail($sformatf("write whose address was accepted before rst_n answered %b", write_response));
-    if (write_data_edge - release_axi_cycle > RELEASE_EDGES) fail("write data offered during rst_n was not accepted within four edges of the release");
-    if (value !== ID_VALUE || response !== OKAY) fail($sformatf("ID read across the core reset returned %h %b", value, response));
-    if (read_address_edge - release_axi_cycle > RELEASE_EDGES) fail("register read offered during rst_n was not accepted within four edges of the release");
+    if (ctrl_data_edge - release_axi_cycle > RELEASE_EDGES) fail("write data offered during rst_n was not accepted within four edges of the release");
+    if (kept_response !== OKAY) fail($sformatf("CMD2 read across the core reset answered %b", kept_response));
+    if (kept_command2 !== saved_command[2]) fail($sformatf("CMD2 across rst_n: register 018 reads %h, expected %h", kept_command2, saved_command[2]));
+    if (kept_read_edge - release_axi_cycle > RELEASE_EDGES) fail("register read offered during rst_n was not accepted within four edges of the release");
+    if (push_response !== OKAY) fail($sformatf("push of the LOAD after the release answered %b", push_response));
 
-    // Check the registers kept their values
-    expect_register(ADDRESS_CTRL, 32'h1, '1, "CTRL written across rst_n");
-    expect_register(ADDRESS_CMD0, saved_command[0], '1, "CMD0 across rst_n");
-    expect_register(ADDRESS_CMD1, saved_command[1], '1, "CMD1 across rst_n");
-    expect_register(ADDRESS_CMD2, saved_command[2], '1, "CMD2 across rst_n");
-    expect_register(ADDRESS_STATUS, 32'h0, 32'h000F_FF3F, "STATUS after rst_n");
-
-    // Run the small case to the end
+    // Check the state the reset left, with only the new LOAD running
+    read_register(ADDRESS_STATUS, value);
+    $display("resets: STATUS %h after rst_n and the push of the LOAD", value);
+    if (!value[0] || value[1] || value[4:2] > 3'd1 || value[5] || value[19:8] != 12'h0) begin
+      fail($sformatf("STATUS after rst_n reads %h, expected busy with the LOAD alone, no result group and the ring and history cleared", value));
+    end
     read_done_base();
     write_register(ADDRESS_IRQ, 32'h3);
-    push_commands();
+
+    // Check the registers kept their values
+    expect_register(ADDRESS_CMD0, saved_command[0], '1, "CMD0 across rst_n");
+    expect_register(ADDRESS_CMD1, saved_command[1], '1, "CMD1 across rst_n");
+    expect_register(ADDRESS_ID, ID_VALUE, '1, "ID after rst_n");
+    expect_register(ADDRESS_CTRL, 32'h1, '1, "CTRL written across rst_n");
+
+    // Run the small case to the end
+    push_commands(1);
+    while (first_activation_cycle < 0 && cycle - release_cycle < 400) step_clk();
+
+    // Check the weight beat took the release bound and the activation beat waited for the LOAD
+    $display("resets: first weight beat at edge %0d after the release, first activation beat %0d edges after the push's write response",
+             first_weight_cycle - release_cycle, first_activation_cycle - push_response_cycle);
+    if (first_weight_cycle < 0 || first_weight_cycle - release_cycle > RELEASE_EDGES) begin
+      fail($sformatf("weight beat offered at the release of rst_n accepted at edge %0d, after s_wgt_ready should have risen", first_weight_cycle - release_cycle));
+    end
+    if (first_activation_cycle >= 0 && first_activation_cycle <= push_accept_cycle) begin
+      fail($sformatf("activation beat accepted at cycle %0d, before the LOAD that owes it was pushed at cycle %0d", first_activation_cycle, push_accept_cycle));
+    end
+    if (first_activation_cycle < 0 || first_activation_cycle - push_response_cycle > COMMAND_START_EDGES) begin
+      fail($sformatf("first activation beat of the LOAD accepted %0d edges after the push's write response, limit %0d", first_activation_cycle - push_response_cycle, COMMAND_START_EDGES));
+    end
     wait_commands_done(1'b1);
     wait_traffic();
     check_leftovers(1'b1);
