@@ -582,7 +582,8 @@ CONV
 HCOPY
     Copies frames 2 to 15 of each group of the frame-major chunk into history
     rows 14 to 1 (frame *f* becomes row 16 - *f*), then sets the valid
-    history frames to 14. It takes about 224 cycles.
+    history frames to 14. It copies one word a cycle for 224 cycles and ends
+    without the wait that follows a command with a ``snap``.
 
 RFLOAD
     Writes one weight beat into register file entry ``entry`` of every tile.

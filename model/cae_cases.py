@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Siljan-CAE test cases
 
+import copy
 import os
 import sys
 from fractions import Fraction
@@ -384,6 +385,144 @@ def small_case():
     return case
 
 
+# Softmax as the tile computes it, with an optional error added to each multiplier product
+def tile_probabilities(scores, error=None):
+    scores = np.asarray(scores, dtype=np.int64)
+    add = error or (lambda multiplicand, exponent: 0)
+    maximum = scores[:, 0].max(axis=1)
+    total = model.exponent(maximum[:, None] - scores[:, 0]).sum(axis=1)
+    for block in range(1, scores.shape[1]):
+        new_max = np.maximum(maximum, scores[:, block].max(axis=1))
+        rescale = model.exponent(new_max - maximum)
+        carried = (total * rescale + add(total, rescale)) >> 15
+        total = carried + model.exponent(new_max[:, None] - scores[:, block]).sum(axis=1)
+        maximum = new_max
+    reciprocal = ((255 << 23) // total)[:, None]
+    weight = model.exponent(maximum[:, None, None] - scores)
+    return np.minimum(255, (weight * reciprocal[:, :, None] + (1 << 22) + add(reciprocal[:, :, None], weight)) >> 23)
+
+
+# Inverting bit 5 of the fourth Booth row changes the product by 2^11, up or down as the row's
+# own bit was clear or set
+def booth_row_error(multiplicand, exponent):
+    e5, e6, e7 = ((exponent >> bit) & 1 for bit in (5, 6, 7))
+    one = e6 ^ e5
+    two = (e7 & ~e6 & ~e5 & 1) | (~e7 & e6 & e5 & 1)
+    row_bit = ((one & (multiplicand >> 5)) | (two & (multiplicand >> 4))) & 1 ^ e7
+    return np.where(row_bit == 0, 1 << 11, -(1 << 11))
+
+
+def softmax_case():
+    rng = np.random.default_rng(909)
+    head, sum_head, qbase, foff = 3, 1, 6, 5
+    content = dict(head=head, qbase=qbase, foff=foff, scale=16384, shift=25)
+    entries = dict(e0=4, e1=5, e2=2)
+
+    # Channels 16 to 31 of the chunk are an identity, so that value weights reach the ring unchanged
+    x = random_bytes(rng, 16, 256)
+    x[:, 16:32] = np.eye(16, dtype=np.int8)
+    key_weights = [random_bytes(rng, 16, 256, low=-12, high=13) for _ in range(3)]
+    key_scales = rng.integers(12000, 20000, 256)
+    query_weights = random_bytes(rng, 16, 256, low=-12, high=13)
+    query_scales = rng.integers(12000, 20000, 256)
+    table = random_bytes(rng, 64, 64)
+    u = random_bytes(rng, 64, low=-40, high=41)
+    v = random_bytes(rng, 64, low=-40, high=41)
+    windows = [random_bytes(rng, 16, low=-40, high=31) for _ in range(5)]
+    output_weights = random_bytes(rng, 16, 256)
+    output_scales = rng.integers(1000, 65536, 256)
+
+    # Dimension block db of the summed head takes the probabilities of key block db alone, one per
+    # lane, and block 3 takes random values
+    value_weights = []
+    for block in range(3):
+        w = np.zeros((16, 256), dtype=np.int8)
+        group = 4 * sum_head + block
+        w[:, 16 * group:16 * group + 16] = np.eye(16, dtype=np.int8)
+        group = 4 * sum_head + 3
+        w[:, 16 * group:16 * group + 16] = random_bytes(rng, 16, 16)
+        value_weights.append(w)
+
+    # SMAX and WSUM find no valid key block after the CLEAR and do nothing
+    def keys_and_values(x):
+        case = Case("softmax")
+        case.add(CLEAR)
+        case.add(SMAX, **entries)
+        case.add(WSUM, head=sum_head, scale=32768, shift=15, **entries)
+        load(case, x, transpose=True)
+        for block in range(3):
+            case.add(RING)
+            project(case, PROJK, key_weights[block], key_scales, 19, g0=4 * head, count=3)
+            project(case, PROJ, value_weights[block], np.full(256, 32768), 15, g0=4 * sum_head, count=3, base=1,
+                    dest=2)
+        return case
+
+    def scores_of(case):
+        project(case, PROJ, query_weights, query_scales, 19, g0=14, count=3, base=2, dest=1, entry=qbase)
+        case.add(POS, kblock=3, qbase=qbase, entry=3)
+
+        # Saturate a score in every tile, then clear with a skipped CONTENT
+        case.add(RFLOAD, wgt=[np.full(16, 127, dtype=np.int8)], entry=2)
+        case.add(CONTENT, act=bias_beats(u), index=2, clear=1, e0=2, e1=2, entry=3, **content)
+        first_maximum = case.engine.softmax.maximum.copy()
+        case.add(CONTENT, index=3, clear=1, **content)
+
+        # Score the three key blocks, the first against a window half from POS
+        case.add(POS, act=bias_beats(v), wgt=position_beats(table, 1), index=1, kblock=0, qbase=qbase, entry=3,
+                 scale=16384, shift=26)
+        case.add(RFLOAD, wgt=[windows[0]], entry=2)
+        case.add(CONTENT, act=bias_beats(u), index=0, e0=3, e1=2, entry=4, **content)
+        for block, entry in ((1, 5), (2, 2)):
+            case.add(RFLOAD, wgt=[windows[2 * block - 1]], entry=2)
+            case.add(RFLOAD, wgt=[windows[2 * block]], entry=3)
+            case.add(CONTENT, act=bias_beats(u), index=block, e0=2, e1=3, entry=entry, **content)
+        scores = np.stack([model.signed(case.engine.rf[:, entries[name]]) for name in ("e0", "e1", "e2")], axis=1)
+        return first_maximum, scores
+
+    # Keep a tile's scores below the saturated maximum, so that a maximum carried over the clear
+    # would show, and let a product error of 2^11 change a probability that the sums show
+    def sensitive(first_maximum, scores):
+        exact = np.minimum(127, tile_probabilities(scores))
+        faulty = np.minimum(127, tile_probabilities(scores, booth_row_error))
+        return (scores.max(axis=(1, 2)) < first_maximum) & np.any(exact != faulty, axis=(1, 2))
+
+    # Tile t's queries come from channels 32 to 47 of frame t alone. Draw them again for each tile
+    # until it is sensitive, writing those chunk words straight into a copy of the model.
+    prefix = keys_and_values(x)
+    pending = np.ones(16, dtype=bool)
+    for attempt in range(2000):
+        trial = Case("softmax")
+        trial.engine = copy.deepcopy(prefix.engine)
+        trial.engine.chunk[32:48] = x[:, 32:48].T
+        pending &= ~sensitive(*scores_of(trial))
+        if not pending.any():
+            break
+        x[pending, 32:48] = random_bytes(rng, int(pending.sum()), 16)
+    print(f"  queries drawn in {attempt + 1} attempts")
+
+    # Build the case with the chosen chunk
+    case = keys_and_values(x)
+    first_maximum, scores = scores_of(case)
+    tiles = sensitive(first_maximum, scores)
+    if not tiles.all():
+        raise SystemExit(f"softmax: tiles {np.flatnonzero(~tiles)} are not sensitive to a product error")
+    case.add(SMAX, **entries)
+    for db in range(4):
+        rq = (32768, 15) if db < 3 else (32768, 22)
+        case.add(WSUM, head=sum_head, index=db, scale=rq[0], shift=rq[1], **entries)
+    project(case, PROJ, output_weights, output_scales, 24, g0=2, count=0, base=3, dest=3)
+
+    # Check the probabilities against the tile's own arithmetic, and the projection with dest 3
+    probabilities = tile_probabilities(scores)
+    check("softmax probabilities", np.concatenate(case.results[:3], axis=1),
+          np.minimum(127, probabilities.reshape(16, 48)))
+    expected = model.direct_projection(x[:, 48:64], output_weights, output_scales, 24)
+    check("projection with dest 3", case.results[4], expected[:, 32:48])
+    print(f"  scores {scores.min()} to {scores.max()}, probabilities up to {probabilities.max()}, "
+          f"{int(np.sum(probabilities > 127))} above 127")
+    return case
+
+
 # Files
 
 def hex_beat(beat):
@@ -412,7 +551,7 @@ def main():
 
     cases = []
     for builder in (projection_case, attention_case, convolution_case, garbage_case, first_chunks_case,
-                    stalls_case, rfload_case, small_case):
+                    stalls_case, rfload_case, small_case, softmax_case):
         print(f"{builder.__name__[:-5]}: building")
         if builder is first_chunks_case:
             case = builder(cases[-1])

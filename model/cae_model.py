@@ -175,7 +175,7 @@ class Engine:
         self.history_frames = 0
 
     def key_valid(self, block):
-        return 48 - 16 * block <= self.ring_frames
+        return block <= 2 and 48 - 16 * block <= self.ring_frames
 
     def key_slot(self, block):
         return (self.slot + block + 1) % SLOTS
@@ -251,15 +251,13 @@ class Engine:
                 continue
 
             y = requantize(x.T @ w, scales[None, :], c.shift)
-            if c.dest == 0:
-                self.write_output(y, results)
-            elif c.dest == 1:
+            if c.dest == 1:
                 self.rf[:, (c.entry + k) % ENTRIES] = y
             elif c.dest == 2:
                 self.write_output(y, None)
                 self.value_ring[self.slot, words] = y
             else:
-                raise ValueError("PROJ with dest 3")
+                self.write_output(y, results)
 
     def position(self, c, act, wgt):
         if not self.key_valid(c.kblock):

@@ -50,6 +50,10 @@ module cae_tb;
   // edge, and the beat offered from the start is accepted at the one after.
   localparam longint COMMAND_START_EDGES = 8;
 
+  // HCOPY issues 224 operations, one per cycle, and ends without the 48-cycle wait that follows a
+  // command with a snap or sm operation. Its start and the done flag add less than 24 cycles.
+  localparam longint HCOPY_LIMIT = 224 + 24;
+
   // LOAD of a transposed chunk, as the small case begins, and CMD1 bits that LOAD ignores
   localparam logic [31:0] LOAD_TRANSPOSED = {12'h0, 1'b1, 15'h0, 4'd1};
   localparam logic [31:0] IGNORED_BY_LOAD = 32'h0F3C_96A5;
@@ -705,7 +709,7 @@ module cae_tb;
         OP_PROJ: begin
           weights = depth * groups;
           activations = 2 * groups;
-          if (command[15:14] == 2'd0) results = groups;
+          if (command[15:14] == 2'd0 || command[15:14] == 2'd3) results = groups;
           if (projection_command < 0) projection_command = index;
         end
         OP_PROJK: begin
@@ -713,13 +717,13 @@ module cae_tb;
           activations = 2 * groups;
         end
         OP_POS: begin
-          if (key_block_valid(int'(command[27:26]), ring_frames)) begin
+          if (command[27:26] != 2'd3 && key_block_valid(int'(command[27:26]), ring_frames)) begin
             weights = 64;
             activations = 4;
           end
         end
         OP_CONTENT: begin
-          if (key_block_valid(int'(command[7:4]), ring_frames)) activations = 4;
+          if (command[7:4] < 4'd3 && key_block_valid(int'(command[7:4]), ring_frames)) activations = 4;
         end
         OP_WSUM: begin
           if (key_block_valid(2, ring_frames)) results = 1;
@@ -1155,6 +1159,12 @@ module cae_tb;
     else if (cycles != longint'(command_weight_beats[projection_command])) fail($sformatf("projection took %0d cycles, expected %0d", cycles, command_weight_beats[projection_command]));
   endtask
 
+  // Attention over three chunks, then the softmax corner cases
+  task automatic test_attention();
+    run_case("attention");
+    run_case("softmax");
+  endtask
+
   // Garbage in the memories, a core reset, then the first chunks
   task automatic test_first_chunks();
     run_case("garbage");
@@ -1219,6 +1229,7 @@ module cae_tb;
     logic [1:0] response;
     logic [1:0] read_response;
     int accepted;
+    longint push_cycle;
 
     // Check the reset values
     $display("cycle %0d: axi: reset values", cycle);
@@ -1392,6 +1403,18 @@ module cae_tb;
     write_register(ADDRESS_IRQ, 32'h3);
     write_register(ADDRESS_CTRL, 32'h0);
     expect_register(ADDRESS_CMD2, 32'h0, '1, "CMD2 holds the last value written");
+
+    // Time an HCOPY from its write response to irq
+    $display("cycle %0d: axi: HCOPY duration", cycle);
+    write_register(ADDRESS_CTRL, 32'h1);
+    push_command({92'h0, 4'(OP_HCOPY)}, response);
+    if (response !== OKAY) fail("push of the timed HCOPY not OKAY");
+    push_cycle = write_response_cycle;
+    while (!irq && cycle - push_cycle < 1000) step_clk();
+    $display("axi: irq rose %0d cycles after the HCOPY was pushed", cycle - push_cycle);
+    if (cycle - push_cycle > HCOPY_LIMIT) fail($sformatf("HCOPY took %0d cycles from its push to irq, limit %0d", cycle - push_cycle, HCOPY_LIMIT));
+    write_register(ADDRESS_IRQ, 32'h3);
+    write_register(ADDRESS_CTRL, 32'h0);
   endtask
 
   // Record the first stream beats accepted after a core reset is released
@@ -1623,7 +1646,7 @@ module cae_tb;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
-      "attention": run_case("attention");
+      "attention": test_attention();
       "convolution": run_case("convolution");
       "first_chunks": test_first_chunks();
       "stalls": test_stalls();
