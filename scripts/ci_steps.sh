@@ -3,53 +3,65 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+results=build/ci/results.txt
+: > "$results"
 
-# Run one step and count it
+# Run one step, log it and record its outcome
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
+    local log=build/ci/$name.log
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed in $((SECONDS - start)) s"
+    echo "ci: $name started"
+    if "$@" > "$log" 2>&1; then
+        echo "$name passed" >> "$results"
+        echo "ci: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED in $((SECONDS - start)) s"
+        echo "$name failed" >> "$results"
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 25 "$log"
     fi
 }
 
 # Accept SIGNOFF OPEN or PARTIAL, never FAIL or ERROR
-signoff_step() {
-    local log=$1
-    shift
-    signoff "$@" 2>&1 | tee "$log"
-    local verdict
-    verdict=$(tail -n 1 "$log")
-    case "$verdict" in
-        "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) return 0 ;;
-        *) echo "verdict: $verdict"; return 1 ;;
-    esac
+verdict() {
+    signoff "$@"
+    local status=$?
+    [ $status -eq 0 ] || return $status
 }
 
-mkdir -p build/ci
+# Function checks of every level
+function_checks() {
+    step top-function verdict run signoff/cae_top.toml -j 8 \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+    step tile-function verdict run signoff/cae_tile.toml -j 8 \
+        --only lock,design --out build/signoff/ci_tile_function
+}
 
-step lock-design-bench-top signoff_step build/ci/top_function.log \
-    run signoff/cae_top.toml --only lock,design,bench --out build/signoff/ci_top_function
-step lock-design-tile signoff_step build/ci/tile_function.log \
-    run signoff/cae_tile.toml --only lock,design --out build/signoff/ci_tile_function
-step tile-global-placement make tile-gpl-check
-step early-tile signoff_step build/ci/tile_early.log \
-    run signoff/cae_tile.toml --early build/cae_tile/3_3_place_gp.odb --out build/signoff/ci_tile_early
-step top-synthesis make top-synth
-step early-top signoff_step build/ci/top_early.log \
-    run signoff/cae_top.toml --early build/cae_top/1_synth.v --out build/signoff/ci_top_early
-step floorplan-scan-targets make check-floorplan-tile
+# Flow through global placement, with its own checks
+flow_checks() {
+    step tile-global-placement make tile-gpl-check
+    step tile-early verdict run signoff/cae_tile.toml -j 6 \
+        --early build/cae_tile/3_1_global_place.odb --out build/signoff/ci_tile_early
+    step tile-floorplan-targets make check-floorplan-tile
+    step top-synthesis make top-synth
+    step top-early verdict run signoff/cae_top.toml -j 6 \
+        --early build/cae_top/1_synth.v --out build/signoff/ci_top_early
+    step reset-xcheck make xcheck
+}
 
-echo "failed steps: ${failures[*]:-none}"
+# Run both groups side by side
+function_checks &
+function_pid=$!
+flow_checks &
+flow_pid=$!
+wait $function_pid
+wait $flow_pid
+
+# Summarize
+passed=$(grep -c " passed$" "$results")
+failed=$(grep -c " failed$" "$results")
+grep " failed$" "$results" | sed 's/^/ci: failed step /'
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,142 @@
+# cae_top implementation
+
+TOP_DIR := $(BUILD)/cae_top
+TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
+TOP_TILE_RTL := rtl/tile/cae_tile.v
+TOP_SDC := constraints/cae_top.sdc
+TOP_COMMON := flow/common/platform.tcl flow/common/open.tcl flow/top/open.tcl
+
+# Tile views from the tile flow
+# TOP_TILE_VIEWS_DIR=$(BUILD)/cae_tile/abstract places the top against the
+# placed tile's abstract, before the tile is routed.
+TOP_TILE_VIEWS_DIR ?= $(BUILD)/cae_tile/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS_DIR)/cae_tile.lef
+TOP_TILE_LIB_SS ?= $(TOP_TILE_VIEWS_DIR)/cae_tile_SS.lib
+TOP_TILE_LIB_FF ?= $(TOP_TILE_VIEWS_DIR)/cae_tile_FF.lib
+TOP_TILE_GDS ?= $(BUILD)/cae_tile/6_final.gds
+TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+
+TOP_ENV := DESIGN=cae_top BUILD_DIR=$(TOP_DIR) LEVEL_DIR=flow/top SDC_FILE=$(TOP_SDC) \
+	TOP_LAYER=M7 CLOCK_PERIOD_PS=941 PLACE_DENSITY=0.60 TMPDIR=/tmp \
+	TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) \
+	TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF)) TILE_GDS=$(abspath $(TOP_TILE_GDS))
+
+# Run one stage, keep its log and show its progress lines
+# $(1) stage name, $(2) command
+define top_run
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "top: $(1)"
+	@set -o pipefail; start=$$(date +%s); \
+	$(TOP_ENV) $(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log \
+		| awk '/^[a-z]+: |ERROR|Error/ { print; fflush() }' \
+		|| { echo "top: $(1) failed, see $(TOP_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "top: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+top_openroad = openroad -no_init -exit -threads 4 flow/top/$(1).tcl
+
+# Inputs of each stage
+# A stage is redone only when the hash of its inputs changes.
+TOP_INPUTS_synth := $(TOP_RTL) $(TOP_TILE_RTL) flow/top/synth.tcl flow/common/platform.tcl
+TOP_INPUTS_scan := $(TOP_DIR)/1_synth.v flow/top/scan.tcl $(TOP_TILE_VIEWS) $(TOP_COMMON)
+TOP_INPUTS_floorplan := $(TOP_DIR)/1_scan.odb flow/top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_pdn := $(TOP_DIR)/2_1_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)
+TOP_INPUTS_global_place := $(TOP_DIR)/2_2_pdn.odb flow/top/place_global.tcl \
+	flow/common/scan_stitch.tcl flow/top/scan_chains.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_place := $(TOP_DIR)/3_1_global_place.odb flow/top/place_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_finish := $(TOP_DIR)/5_route.odb $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP_DIR)/hash/tools: FORCE
+	@mkdir -p $(@D)
+	@{ yosys -V; openroad -version; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/hash/%: $(TOP_DIR)/hash/tools FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(TOP_DIR)/hash/tools $(TOP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: inputs of $* changed"; fi
+
+# Stage order
+$(TOP_DIR)/hash/scan: $(TOP_DIR)/1_synth.v $(TOP_TILE_VIEWS)
+$(TOP_DIR)/hash/floorplan: $(TOP_DIR)/1_scan.odb
+$(TOP_DIR)/hash/pdn: $(TOP_DIR)/2_1_floorplan.odb
+$(TOP_DIR)/hash/global_place: $(TOP_DIR)/2_2_pdn.odb
+$(TOP_DIR)/hash/place: $(TOP_DIR)/3_1_global_place.odb
+$(TOP_DIR)/hash/cts: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/hash/global_route: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb
+$(TOP_DIR)/hash/finish: $(TOP_DIR)/5_route.odb $(TOP_TILE_GDS)
+
+# Stages
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/hash/synth
+	$(call top_run,1_synth,RTL_FILES="$(abspath $(TOP_RTL))" TILE_RTL=$(abspath $(TOP_TILE_RTL)) \
+		yosys -q -c flow/top/synth.tcl)
+
+$(TOP_DIR)/1_scan.odb: $(TOP_DIR)/hash/scan
+	$(call top_run,1_scan,$(call top_openroad,scan))
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/hash/floorplan
+	$(call top_run,2_1_floorplan,$(call top_openroad,floorplan))
+
+$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/hash/pdn
+	$(call top_run,2_2_pdn,$(call top_openroad,pdn))
+
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/hash/global_place
+	$(call top_run,3_1_global_place,$(call top_openroad,place_global))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/hash/place
+	$(call top_run,3_place,$(call top_openroad,place_detail))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/hash/cts
+	$(call top_run,4_cts,$(call top_openroad,cts))
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/hash/global_route
+	$(call top_run,5_1_global_route,$(call top_openroad,route_global))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/hash/route
+	$(call top_run,5_route,$(call top_openroad,route_detail))
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish
+	$(call top_run,6_final,$(call top_openroad,finish))
+
+# Floorplan and scan targets
+# Each level's placed database and flow settings are held to the targets.
+check_floorplan = DESIGN=$(1) DATABASE=$(2) TOP_LAYER=$(3) TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+	openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan-tile: $(BUILD)/cae_tile/3_1_global_place.odb
+	$(call check_floorplan,cae_tile,$<,M6)
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	$(call check_floorplan,cae_top,$<,M7)
+
+.PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-cts top-global-route \
+	top-route top-finish check-floorplan-tile check-floorplan-top FORCE
+FORCE:
+
+top: top-finish
+top-synth: $(TOP_DIR)/1_synth.v
+top-scan: $(TOP_DIR)/1_scan.odb
+top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_2_pdn.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-global-route: $(TOP_DIR)/5_1_global_route.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-finish: $(TOP_DIR)/6_final.gds
+
+# Placed-tile abstract, one corner a session
+TILE_ABSTRACT_ENV := DESIGN=cae_tile BUILD_DIR=$(BUILD)/cae_tile LEVEL_DIR=flow/tile \
+	SDC_FILE=constraints/cae_tile.sdc TOP_LAYER=M6 TMPDIR=/tmp
+
+$(BUILD)/cae_tile/abstract/cae_tile.lef: $(BUILD)/cae_tile/3_place.odb flow/top/tile_abstract.tcl
+	$(TILE_ABSTRACT_ENV) openroad -no_init -exit flow/top/tile_abstract.tcl
+
+$(BUILD)/cae_tile/abstract/cae_tile_%.lib: $(BUILD)/cae_tile/3_place.odb flow/top/tile_abstract.tcl
+	$(TILE_ABSTRACT_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/top/tile_abstract.tcl
+
+.PHONY: tile-abstract
+tile-abstract: $(foreach view,cae_tile.lef cae_tile_SS.lib cae_tile_FF.lib,$(BUILD)/cae_tile/abstract/$(view))

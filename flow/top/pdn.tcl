@@ -1,0 +1,55 @@
+# Top power grid
+
+source [file dirname [info script]]/open.tcl
+
+read_db $build_dir/2_1_floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rows, M5 and M6 straps and the mesh
+# The mesh on M8 and M9 is the macro's supply, with its pins on M9. M7 joins
+# it to the M6 straps of the rows and to the M6 supply pins of the tiles.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 6.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Via pitches for the deck
+# pdngen's default arrays break the via spacing rules between M6 and M7 and
+# between M8 and M9, so both connections get an explicit cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+define_pdn_grid -name tiles -macro -cells cae_tile -voltage_domains CORE -halo 0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMs
+# The supply pins are M4 bars across the SRAM, reached by M5 straps over it.
+define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE \
+    -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# Build and check
+pdngen
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+report_stage 2_2_pdn
+save_stage 2_2_pdn

@@ -1,0 +1,29 @@
+# Top repair and detailed placement
+
+source [file dirname [info script]]/open.tcl
+
+open_top_stage 3_1_global_place SS
+estimate_parasitics -placement
+
+# Buffer every switching port
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance, fanout and long wires
+repair_design
+
+# Legalize
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Repair setup against the ideal clocks
+estimate_parasitics -placement
+repair_timing -setup
+join_fences
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,15 @@
+# Top detailed routing
+
+source [file dirname [info script]]/open.tcl
+
+set ::clock_tree_built 1
+open_top_stage 5_1_global_route {SS FF}
+
+# Route
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $top_layer \
+    -save_guide_updates -verbose 1
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
+report_stage 5_route
+save_stage 5_route
