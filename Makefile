@@ -39,3 +39,10 @@ ci:
 
 -include flow/tile.mk
 -include flow/top.mk
+
+# Layout pictures for the runs records, reduced to a small palette
+layout-png-%:
+	@test -n "$(DATABASE)" || { echo "set DATABASE"; exit 1; }
+	DATABASE=$(abspath $(DATABASE)) IMAGE=$(abspath $(BUILD))/$*.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init scripts/layout_png.tcl
+	convert $(BUILD)/$*.png -colors 32 -strip runs/$*.png
