@@ -46,3 +46,22 @@ layout-png-%:
 	DATABASE=$(abspath $(DATABASE)) IMAGE=$(abspath $(BUILD))/$*.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init scripts/layout_png.tcl
 	convert $(BUILD)/$*.png -colors 32 -strip runs/$*.png
+
+# Own checks of what sign-off does not measure, on the final databases
+checks-tile:
+	scripts/scan_shift.sh cae_tile
+	DESIGN=cae_tile openroad -no_init -exit scripts/vt_share.tcl
+	openroad -no_init -exit scripts/regfile_slack.tcl
+
+checks-top: $(BUILD)/bench/Vcae_tb
+	scripts/scan_shift.sh cae_top
+	DESIGN=cae_top openroad -no_init -exit scripts/vt_share.tcl
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	scripts/drain_table.sh
+
+# Whole sign-off of both levels, tile first
+signoff: tile top
+	signoff run signoff/cae_tile.toml
+	$(MAKE) checks-tile
+	signoff run signoff/cae_top.toml
+	$(MAKE) checks-top xcheck

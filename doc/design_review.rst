@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second review of the plan
 added cases R2-1 to R2-5. Each finding below is stated with its failing case,
 the fix now in the specification, and the test or run that covers it. The
-result column gives the outcome of the named run at the commit that the
-README names, or says that the run has not been made.
+result column gives the outcome of the named run, as recorded in the runs
+folder and the README, or says that the run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ README names, or says that the run has not been made.
      - 9-bit signed B operand and 8 x 9 multiplier; probabilities
        zero-extended; the bias is added after the byte select.
      - bench run ``attention`` (dominant key, probabilities of 128 and more)
-     - not yet run
+     - passed (``attention`` and ``softmax`` cases)
    * - DR-02
      - Key and value results had no path into the rings, so every chunk's
        keys and values would have left east and come back.
@@ -36,7 +36,7 @@ README names, or says that the run has not been made.
        Drains and write-backs share the output buffers and never meet.
      - bench runs ``attention`` (keys and values only from the engine's own
        projections) and ``drain``
-     - not yet run
+     - passed
    * - DR-03
      - Fewer than 16 lanes break the 16-byte layouts of ring words, the
        register file schedule and the projection count.
@@ -44,7 +44,7 @@ README names, or says that the run has not been made.
      - ``LANES`` is 16; the tile's size is corrected from the first
        synthesis instead.
      - first synthesis of the tile, recorded in the runs
-     - not yet run
+     - 16 lanes kept; tile 37,978 cells after scan
    * - DR-04
      - The 256 requantization scales of a projection had no bus slot, which
        would stretch a projection to 4,128 cycles.
@@ -53,14 +53,14 @@ README names, or says that the run has not been made.
        double-buffered scale register.
      - bench run ``workload``: distinct per-channel scales, bit-exact,
        ``projection_cycles`` 4096
-     - not yet run
+     - passed, 4,096 cycles
    * - DR-05
      - Two registers per chain hop made a two-cycle hop, so tiles would need
        different taps in one cycle.
      - minor
      - The chain register is the only register on the hop.
      - bench run ``convolution`` (with history)
-     - not yet run
+     - passed
    * - DR-06
      - A weight beat and its chunk word drift apart when ``s_wgt_valid``
        drops, because the broadcast cannot stall.
@@ -68,7 +68,7 @@ README names, or says that the run has not been made.
      - Weight FIFO of four entries at the root; an operation is issued only
        against a held beat, and a missing beat stalls every stage.
      - bench run ``stalls`` (``s_wgt_valid`` low one cycle in seven)
-     - not yet run
+     - passed
    * - DR-07
      - With scan-flop synchronizers the readies stay high for two edges
        after a reset is asserted, so a beat is accepted into a buffer being
@@ -79,7 +79,7 @@ README names, or says that the run has not been made.
        synchronizer output.
      - bench run ``resets`` (handshake at an edge while a reset is low is an
        error; access in the first cycle after release)
-     - not yet run
+     - passed
    * - DR-08
      - The first chunks after reset read ring slots and history words that
        were never written.
@@ -88,14 +88,14 @@ README names, or says that the run has not been made.
        take no probability, missing history reads as zero.
      - bench run ``first_chunks`` (SRAMs filled with stale data before a core
        reset)
-     - not yet run
+     - passed
    * - DR-09
      - The kit's model of ``fakeram_256x128`` ORs each write into the old
        word, so every rewrite reads wrong.
      - minor
      - The project's own overwrite model of the same ports.
      - every bench run with more than one chunk
-     - not yet run
+     - passed
    * - DR-10
      - Two tile rows facing across a spine break the 10 um channel limit and
        leave too few tracks in the spine.
@@ -103,7 +103,7 @@ README names, or says that the run has not been made.
      - One row of 16 tiles in R0 with 8 um channels and the spine along
        their south edges.
      - channel-width check on the placed top
-     - not yet run
+     - 8.05 um in the placed top
    * - DR-11
      - The spine section near the collection merge held 1,724 wires against
        1,760 tracks.
@@ -111,7 +111,7 @@ README names, or says that the run has not been made.
      - Quarter merges and a centre merge, ring selection at the east end,
        single row.
      - global route of the top, overflow in the spine
-     - not yet run
+     - not run (top not routed)
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -119,7 +119,7 @@ README names, or says that the run has not been made.
      - Outline derived from the first synthesis with the tree and repair
        allowance.
      - first synthesis count and the utilization check at placement
-     - not yet run
+     - 72.9 x 145.8 um; 53.2% after routing
    * - DR-13
      - The top's estimate of 16,000 cells leaves out the named flops and
        the SRAM hold buffers (about 25,000 after the tree).
@@ -127,13 +127,13 @@ README names, or says that the run has not been made.
      - Estimate corrected at the first synthesis; room for hold buffers in
        the channels between SRAM pairs.
      - top synthesis and post-tree cell counts
-     - not yet run
+     - 31,797 cells at synthesis, 43,847 placed; tree not completed
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
      - 240 ps with the 10% derate, and a read register beside each SRAM.
      - top timing at SS with the SRAM derate
-     - not yet run
+     - placed top misses setup by 1,627 ps (estimate)
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow
@@ -144,7 +144,7 @@ README names, or says that the run has not been made.
        every tile has been drained.
      - bench runs ``drain`` (drain before any result) and ``stalls``
        (``m_res_ready`` low for 40 cycles during the convolution)
-     - not yet run
+     - passed
    * - R2-2
      - A chain row moved on its own valid bit while the weights waited for
        the sequencer, so a late weight misaligned the convolution taps.
@@ -152,21 +152,21 @@ README names, or says that the run has not been made.
      - Chain shift bit ``chs`` in ``bc_op``; every chain register moves only
        on an issued operation with it set.
      - bench run ``stalls`` (weight gaps during the convolution)
-     - not yet run
+     - passed
    * - R2-3
      - The top's IR-drop analysis drew no current for the sixteen tiles.
      - serious
      - The top's power analysis takes each tile's power from the tile's own
        sign-off run, drawn at the tile's M6 supply pins.
      - top power and IR-drop run
-     - not yet run
+     - not run
    * - R2-4
      - AXI4-Lite accepted a start command while the sequencer was in reset,
        and the command was lost.
      - serious
      - The AXI4-Lite readies are also low while the core is in reset.
      - bench run ``resets``
-     - not yet run
+     - passed
    * - R2-5
      - Skew between the ``clk`` and ``axi_clk`` ports was taken as zero, so
        30 ps of arrival difference would fail hold on the crossing paths.
@@ -174,4 +174,4 @@ README names, or says that the run has not been made.
      - A maximum port skew is stated for the integrator and added to the
        inter-clock uncertainty for setup and hold in both directions.
      - top timing in every mode
-     - not yet run
+     - constraint added; top timing not closed

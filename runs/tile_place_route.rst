@@ -1,9 +1,11 @@
-Tile through global routing
-===========================
+Tile from RTL to GDS
+====================
 
-``make tile-route`` on the tile RTL of commit ``1399c7f``, 6 threads. Timing
-at SS in ``func`` with 5% OCV, 28 ps setup and 8 ps hold uncertainty, scan
-flops and the lane clock gates in place. Hold is at SS and FF together.
+``make tile`` on the tile RTL of commit ``1399c7f`` with the flow of commit
+``1d9ad2f``, 6 threads, then ``signoff run signoff/cae_tile.toml --only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` on the
+routed database. Flow timing is at SS in ``func`` with 5% OCV, 28 ps setup and
+8 ps hold uncertainty, scan flops and the lane clock gates in place.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +28,6 @@ flops and the lane clock gates in place. Hold is at SS and FF together.
      - 50.9%
      - +58.3
      - -9.4
-   * - clock tree, before repair
-     - 37,005
-     - 5,279
-     - 52.0%
-     - +19.2
-     - -56.8
    * - clock tree
      - 38,778
      - 5,409
@@ -44,18 +40,80 @@ flops and the lane clock gates in place. Hold is at SS and FF together.
      - 53.2%
      - +3.0
      - +10.0
+   * - final, extracted
+     - 38,806
+     - 5,411
+     - 53.2%
+     - -2.8
+     - +5.1
 
-Global routing has no overflow (26% of the M1 to M6 resources used, 266 mm of
-wire), and no cell is SLVT. Synthesis maps to LVT and RVT only and leaves
-SLVT to timing repair, because mapping with all three flavours put a third of
-the cells on SLVT against the limit of 28%.
+Global routing had no overflow (26% of the M1 to M6 resources, 266 mm of
+wire). Detailed routing reached zero violations in about 75 minutes, from 11,851
+after its first pass. No cell is SLVT: synthesis maps to LVT and RVT and
+leaves SLVT to repair, because mapping with all three put a third of the cells
+on SLVT against the limit of 28%.
 
-An earlier run on a previous tile RTL took detailed routing 77 minutes to
-reach zero violations from 11,444 after its first pass, with global routing
-free of overflow. The cause was not found in this run and is open.
+Sign-off timing on the routed tile
+----------------------------------
+
+::
+
+    OPEN  slack        43 of 45 items passed
+            fail setup/func/SS: -0.002823 ns (at least 0), regfile/read_select2[7]_reg/QN to
+            lane[14].mac_lane/operand_b[3]_reg/D; 3 of 9597 endpoints miss, by 0.0072 ns in all
+    OPEN  electrical   15 of 19 items passed
+            fail slew/func/FF: 8 pins over; worst softmax/_3292_/A 0.3219 ns (at most 0.32)
+            fail port_buffers: 12 ports meet logic with no buffer or pad between: bc_op[14], ...
+    figures: period_ns=0.941 setup_slack_ns=-0.002823 hold_slack_ns=0.004439
+
+Corners, parasitics, clocks, sdc, constrained and exceptions passed. The
+setup miss is the register file's read port 2, which the plan names as the
+main risk: the select register fans into sixteen lanes' B operand registers
+through the byte select and the bias adder. Global routing estimated 3 ps of
+slack there, and routing cost 6 ps. The fix that followed gives repair a 20 ps
+setup margin after the tree and after global routing; that run had not
+finished at this commit. The tile flow does not buffer its ports yet, which
+the port check requires, and the FF slew limit is missed by 1.9 ps on eight
+softmax pins. Both go into the next run.
+
+Register file ports
+-------------------
+
+``scripts/regfile_slack.tcl`` on the routed tile with its SPEF, worst setup
+at SS and hold at FF in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - read 0
+     - 206.2
+     - 63.7
+   * - read 1
+     - 247.9
+     - 83.4
+   * - read 2
+     - -2.8
+     - 101.2
+   * - write 0
+     - 307.1
+     - 69.1
+   * - write 1
+     - 401.7
+     - 50.5
+
+Own checks on the routed tile
+-----------------------------
+
+``scripts/scan_shift.sh cae_tile`` shifted a walking one and a random pattern
+through both chains (2,399 flops each, inverting) and passed.
+``scripts/vt_share.tcl`` counted 16,080 LVT, 22,726 RVT and no SLVT cells.
+
+Not run on the routed tile: the function checks on its netlists (gate
+simulation, equivalence), structure, crossings, the layout checks, power, IR
+drop, DRC and LVS.
 
 ``runs/cae_tile_placed.png`` shows the placed tile coloured by module
 (``make layout-png-cae_tile_placed DATABASE=build/cae_tile/3_place.odb``).
-
-Not run: detailed routing of this RTL to the end, antenna repair, fill, GDS,
-views and the sign-off run.

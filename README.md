@@ -13,49 +13,73 @@ eight 256 x 128 SRAMs.
 ![Placed tile](runs/cae_tile_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
-mutant checks, the tile meets timing through global routing, and the top is
-placed with large setup and hold failures. The figures below come from commit
-`HEAD` of this README's own commit and name their runs in `runs/`.
+mutant checks at the top. The tile has been taken to GDS and misses setup by
+2.8 ps at sign-off. The top is placed against a placed-tile abstract with
+large setup and hold failures. Figures are from commit `0c7f7c0` and later
+commits of this session, each naming its record in `runs/`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: WNS +3 ps at global route; top: WNS -1,627 ps at placement | runs/tile_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +10 ps at global route (SS); top: not met (clock tree incomplete) | same |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: -2.8 ps at sign-off (3 endpoints); top: -1,627 ps at placement (estimate) | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +4.4 ps at sign-off; top: clock tree not completed | same |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
-| Drain latency spread over tiles | 0 | 0 | bench run `drain` |
-| Tile cells (planned size) | 56,000 | 37,978 after scan | runs/first_synthesis.rst |
-| Top cells (planned size) | 32,000 | 31,823 after synthesis, 43,847 after placement | runs/first_synthesis.rst |
-| SLVT share at each level | 28% | tile: 1.6% at placement | runs/tile_route.rst |
-| Tile outline, 2:1, 60% | 60% | 72.9 x 145.8 um, 51.6% after scan | runs/first_synthesis.rst |
+| Same drain latency for every tile | 0 | 0 | bench run `drain` |
+| Tile cells (planned size) | 56,000 | 37,978 after scan, 38,806 routed | runs/first_synthesis.rst |
+| Top's own cells (planned size) | 32,000 | 31,797 after synthesis, 43,847 placed | runs/first_synthesis.rst |
+| SLVT share | 28% | tile: 0%; top: 13.4% placed | runs/tile_place_route.rst |
+| Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.2% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.05 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | not run | |
-| Sign-off (`signoff run`) | SIGNOFF PASS | function checks pass at the top (lock, design, bench, coverage, mutants); layout checks not run | runs/README.rst |
+| Sign-off, every level | SIGNOFF PASS | top: function checks pass; tile: timing group OPEN (slack, electrical) | runs/tile_place_route.rst |
+
+Drain latency measured by the testbench, from the accepting edge to the beat
+on `m_res_data` (`scripts/drain_table.sh`):
+
+| Tile | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
+
+Worst slack of the register file's ports in the routed tile
+(`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
+
+| Port | Setup (ps) | Hold (ps) |
+|---|---|---|
+| read 0 | 206.2 | 63.7 |
+| read 1 | 247.9 | 83.4 |
+| read 2 | -2.8 | 101.2 |
+| write 0 | 307.1 | 69.1 |
+| write 1 | 401.7 | 50.5 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the
-bit-exact reference model and its cases, the RTL of both levels, the
-self-checking testbench (nine runs, all passing), line and branch coverage
-and the mutant bars at the top.
+Closed: the specification, interface, integration notes and review table
+(`doc/`), the bit-exact reference model and its cases, the RTL of both levels,
+the self-checking testbench (nine runs, all passing), line and branch coverage
+(99.8% and 99.6%) and the mutant bars (27 of 30 and 18 of 20) at the top.
 
 Open, each listed in `signoff/pending`:
 
-- the tile's detailed routing, views and full sign-off run;
-- the top's timing: long spine hops and the clock tree with the top's own
-  clock gates (runs/top_place.rst);
-- the top's clock tree, routing, power grid analysis and sign-off;
-- the project's own scripts on final netlists (scan shift, flat timing,
-  register file port slack, SLVT share).
+- the tile's setup miss of 2.8 ps on register file read port 2, its port
+  buffers and a 1.9 ps FF slew miss; the run with a 20 ps repair margin had
+  not finished;
+- every other check of the tile's full sign-off run, which was not made;
+- the top's timing: the one-cycle core reset across the die, the 750 um hop
+  from the west SRAMs to the root and the top's clock gates on the macro tree;
+  then its clock tree, routing, power grid analysis and sign-off;
+- the top's scan step, which leaves 32 inner nets named like `scan_out` ports;
+- flat timing across both levels, which needs the top's final views.
+
+RTL freeze has not been declared.
 
 ## Using the repository
 
 You need the installed tools: `signoff` (the project's sign-off), Yosys,
-OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME`. Make `build` a link to a folder with
-room for several gigabytes.
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick for the
+pictures, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+Make `build` a link to a folder with room for several gigabytes.
 
 | Command | Does |
 |---|---|
@@ -63,8 +87,9 @@ room for several gigabytes.
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make tile` | the tile from RTL to GDS and its views |
-| `make top-place` | the top through placement |
-| `make ci` | what CI runs (the test command) |
+| `make tile-abstract` then `make top-place TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top placed against the placed tile |
+| `make signoff` | both levels to GDS, `signoff run` and the own checks |
+| `make ci` | the test command that CI runs |
 
 `bash .ci/run` installs what CI needs and runs `make ci`.
 
