@@ -23,9 +23,10 @@ estimate_parasitics -placement
 report_stage 4_1_cts_before_repair
 
 # Repair setup at SS and hold at SS and FF
-# The hold margin covers the few picoseconds that flat timing across both
-# levels loses against the tile alone.
-repair_timing -setup -hold -hold_margin 10
+# The setup margin covers what routing costs after the global route's
+# estimate (6 ps on the first routed run). The hold margin covers the few
+# picoseconds that flat timing across both levels loses against the tile alone.
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -14,4 +14,6 @@ save_stage 5_route
 # Extraction drops the router's patches, so it comes after the save.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 report_stage 5_route

@@ -18,7 +18,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
