@@ -481,3 +481,63 @@ stays in one clock domain. Each tile has two chains and the top has four of its
 own, so the top has 36 chains. Each lane has one integrated clock gate, whose
 test enable is driven by ``scan_en``. Clock gates, synchronizers and SRAMs are
 instantiated only inside their wrapper modules.
+
+Physical plan
+-------------
+
+Sizes
+~~~~~
+
+The first synthesis corrected the planned sizes. The tile holds 37,978 cells
+and 5,242 um2 of cells after scan, against 28,000 cells planned. Its sixteen
+lanes take about 930 cells each, so twelve lanes would save about 3,700 cells
+and still leave the tile 22% over the first estimate, while needing a byte
+realigner on the broadcast path and a value ring interleaved by channel word.
+``LANES`` is therefore 16, and the tile's planned size is 38,000 cells. The
+top's own logic holds 31,797 cells after synthesis, of which 10,977 are flops,
+within its planned 32,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area
+     - Outline
+   * - Tile
+     - 38,000
+     - 5,400 um2 after the tree and repair
+     - 72.9 um x 145.8 um
+   * - Top, own logic
+     - 32,000 at synthesis
+     - 5,600 um2 at synthesis, 8 x 1,404 um2 of SRAM
+     - 1,548 um x 203 um
+   * - Engine
+     - about 665,000
+     -
+     - 0.31 mm2
+
+Tile outline
+~~~~~~~~~~~~
+
+The core holds the cells after scan with 10% added for the clock tree and
+repair, at 60% utilization: 5,242 um2 x 1.10 / 0.60 = 9,611 um2. The width is
+rounded up to a multiple of the 2.7 um M5 strap pitch, so that the height,
+twice the width, is a multiple of the 5.4 um M6 strap pitch and of the row
+height. With a 1.08 um margin between the die edge and the rows, 72.9 um by
+145.8 um gives a core of 10,161 um2. The chain ports sit on the west and east
+edges on M4, level with each other, and every other port on the south edge on
+M5. The tile routes on M1 to M6, with M1 and M2 rails and M5 and M6 straps,
+and its supply pins are the M6 straps.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The sixteen tiles stand in one row from T0 in the west to T15 in the east, all
+in R0, with 8.05 um channels that carry wires only. The spine, 45.1 um tall,
+runs under the row. The input chunk and history SRAMs face each other at the
+west end, the three key and three value SRAM pairs at the east end, each pair
+as MY and R0 with its pins toward a shared channel. The die is 1,548 um by
+203 um, so the hop from either end of the spine to its centre is about 750 um.
+The top routes signals on M1 to M7 and carries its power mesh on M7 to M9
+over the tiles' M6 pins, with M5 straps over the SRAMs.

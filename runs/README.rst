@@ -48,3 +48,13 @@ record of each run that decided something is in this folder.
      - not run
      - not run
      - 8,517
+   * - top_place (fenced)
+     - top
+     - e11b439
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     - not run
+     - not run
+     -

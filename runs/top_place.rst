@@ -45,8 +45,16 @@ Three causes were found:
   built on the macro tree with the tiles, so their gated branches arrived 300
   to 500 ps late and caused most of the hold failures.
 
-A run of the committed RTL with fences for the network registers was started
-and had not finished detailed placement at this commit.
+A run of the committed RTL and flow, with exclusive fences that hold the
+network registers where the plan puts them, stopped in detailed placement::
+
+    [INFO DPL-0034] Detailed placement failed on the following 186 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+Repair inserted 13,340 buffers in 3,810 nets before it, and the 186 cells that
+could not be legalized are repair buffers around the fences, which the flow's
+step that joins buffers to the fence around them did not take in. The top
+flow of this commit therefore does not reach a placed database.
 
 ``scripts/scan_shift.sh cae_top`` on this placement found 32 nets that keep
 the names ``scan_out[0..31]`` inside the top, so the written netlist gives

@@ -15,7 +15,8 @@ eight 256 x 128 SRAMs.
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks at the top. The tile has been taken to GDS and misses setup by
 2.8 ps at sign-off. The top is placed against a placed-tile abstract with
-large setup and hold failures. Figures are from commit `0c7f7c0` and later
+large setup and hold failures, and the top flow of this commit stops in
+detailed placement. Figures are from commit `0c7f7c0` and later
 commits of this session, each naming its record in `runs/`.
 
 ## Targets and results
@@ -66,6 +67,8 @@ Open, each listed in `signoff/pending`:
   buffers and a 1.9 ps FF slew miss; the run with a 20 ps repair margin had
   not finished;
 - every other check of the tile's full sign-off run, which was not made;
+- the top's detailed placement, which fails on 186 repair buffers around the
+  fences of the network registers (DPL-0036);
 - the top's timing: the one-cycle core reset across the die, the 750 um hop
   from the west SRAMs to the root and the top's clock gates on the macro tree;
   then its clock tree, routing, power grid analysis and sign-off;
