@@ -72,9 +72,11 @@ main risk: the select register fans into sixteen lanes' B operand registers
 through the byte select and the bias adder. Global routing estimated 3 ps of
 slack there, and routing cost 6 ps. The fix that followed gives repair a 20 ps
 setup margin after the tree and after global routing; that run had not
-finished at this commit. The tile flow does not buffer its ports yet, which
-the port check requires, and the FF slew limit is missed by 1.9 ps on eight
-softmax pins. Both go into the next run.
+finished at this commit. The tile flow did not buffer its ports, which the
+port check requires. Placement now runs ``buffer_ports`` first; on the same
+global placement it added 332 input and 260 output buffers and left the
+placed WNS at +58.3 ps. The FF slew limit is missed by 1.9 ps on eight
+softmax pins, which goes into the next run.
 
 Register file ports
 -------------------

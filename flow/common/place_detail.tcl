@@ -5,6 +5,10 @@ source [file dirname [info script]]/open.tcl
 open_stage 3_1_global_place SS
 estimate_parasitics -placement
 
+# Buffer every switching port
+# Sign-off wants a buffer between each port and the logic behind it.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout
 repair_design
 
