@@ -65,7 +65,7 @@ folder and the README, or says that the run has not been made.
      - A weight beat and its chunk word drift apart when ``s_wgt_valid``
        drops, because the broadcast cannot stall.
      - serious
-     - Weight FIFO of four entries at the root; an operation is issued only
+     - Weight FIFO of five entries at the root; an operation is issued only
        against a held beat, and a missing beat stalls every stage.
      - bench run ``stalls`` (``s_wgt_valid`` low one cycle in seven)
      - passed

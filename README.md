@@ -14,10 +14,10 @@ eight 256 x 128 SRAMs.
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks at the top. The tile has been taken to GDS and misses setup by
-2.8 ps at sign-off. The top is placed against a placed-tile abstract with
-large setup and hold failures, and the top flow of this commit stops in
-detailed placement. Figures are from commit `0c7f7c0` and later
-commits of this session, each naming its record in `runs/`.
+2.8 ps at sign-off. An earlier top RTL was placed against a placed-tile
+abstract with large setup and hold failures, and the top flow of the current
+commit stops in detailed placement. Each figure below names its record in
+`runs/`, which gives the commit of the RTL and flow that made it.
 
 ## Targets and results
 
