@@ -38,6 +38,16 @@ record of each run that decided something is in this folder.
      - 0
      - 0 router violations; DRC deck not run
      - 5,411
+   * - tile_place_route (margin)
+     - tile
+     - 1399c7f
+     - GDS and views
+     - +26.8
+     - 0
+     - +5.8
+     - 0
+     - 0 router violations; DRC deck not run
+     - 5,411
    * - top_place
      - top
      - before 3259a5a

@@ -119,3 +119,39 @@ drop, DRC and LVS.
 
 ``runs/cae_tile_placed.png`` shows the placed tile coloured by module
 (``make layout-png-cae_tile_placed DATABASE=build/cae_tile/3_place.odb``).
+
+Run with the setup margin
+-------------------------
+
+``make tile`` again with the 20 ps setup margin at the tree and at global
+routing (commit ``c5ca66c``), then the same sign-off timing group on the
+routed tile::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   18 of 19 items passed
+            fail port_buffers: 12 ports meet logic with no buffer or pad between: bc_op[14], ...
+    PASS  corners, exceptions, clocks, constrained, sdc
+    figures: period_ns=0.941 setup_slack_ns=0.02678 hold_slack_ns=0.005799
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without margin
+     - With 20 ps margin
+   * - Setup WNS at SS (sign-off)
+     - -2.8 ps
+     - +26.8 ps
+   * - Hold WNS (sign-off)
+     - +4.4 ps
+     - +5.8 ps
+   * - FF slew misses
+     - 8 pins
+     - none
+   * - Cells, routed
+     - 38,806
+     - 38,807
+
+Read port 2 into the lane B operand registers is still the worst path. The
+port-buffer step came after this run, so only the port check stays open in
+the timing group. The rest of the tile's sign-off run was not made.

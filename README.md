@@ -13,8 +13,8 @@ eight 256 x 128 SRAMs.
 ![Placed tile](runs/cae_tile_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
-mutant checks at the top. The tile has been taken to GDS and misses setup by
-2.8 ps at sign-off. An earlier top RTL was placed against a placed-tile
+mutant checks at the top. The tile has been taken to GDS and meets setup and
+hold at sign-off timing (+26.8 ps and +5.8 ps). An earlier top RTL was placed against a placed-tile
 abstract with large setup and hold failures, and the top flow of the current
 commit stops in detailed placement. Each figure below names its record in
 `runs/`, which gives the commit of the RTL and flow that made it.
@@ -23,8 +23,8 @@ commit stops in detailed placement. Each figure below names its record in
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: -2.8 ps at sign-off (3 endpoints); top: -1,627 ps at placement (estimate) | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +4.4 ps at sign-off; top: clock tree not completed | same |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +26.8 ps at sign-off; top: -1,627 ps at placement (estimate) | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +5.8 ps at sign-off; top: clock tree not completed | same |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
@@ -34,7 +34,7 @@ commit stops in detailed placement. Each figure below names its record in
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.2% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.05 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | not run | |
-| Sign-off, every level | SIGNOFF PASS | top: function checks pass; tile: timing group OPEN (slack, electrical) | runs/tile_place_route.rst |
+| Sign-off, every level | SIGNOFF PASS | top: function checks pass; tile: timing group OPEN (port buffers only) | runs/tile_place_route.rst |
 
 Drain latency measured by the testbench, from the accepting edge to the beat
 on `m_res_data` (`scripts/drain_table.sh`):
@@ -63,9 +63,7 @@ the self-checking testbench (nine runs, all passing), line and branch coverage
 
 Open, each listed in `signoff/pending`:
 
-- the tile's setup miss of 2.8 ps on register file read port 2, its port
-  buffers and a 1.9 ps FF slew miss; the run with a 20 ps repair margin had
-  not finished;
+- the tile's port buffers, added to placement after its last routed run;
 - every other check of the tile's full sign-off run, which was not made;
 - the top's detailed placement, which fails on 186 repair buffers around the
   fences of the network registers (DPL-0036);
