@@ -155,3 +155,7 @@ routed tile::
 Read port 2 into the lane B operand registers is still the worst path. The
 port-buffer step came after this run, so only the port check stays open in
 the timing group. The rest of the tile's sign-off run was not made.
+
+``scripts/regfile_slack.tcl`` on this run gives read ports 0, 1 and 2 setup
+slacks of 206.2, 239.8 and 26.8 ps, write ports 0 and 1 319.2 and 393.8 ps,
+and hold slacks from 49.8 to 97.4 ps.

@@ -43,16 +43,16 @@ on `m_res_data` (`scripts/drain_table.sh`):
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
 
-Worst slack of the register file's ports in the routed tile
-(`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
+Worst slack of the register file's ports in the routed tile, run with the
+20 ps setup margin (`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
 
 | Port | Setup (ps) | Hold (ps) |
 |---|---|---|
-| read 0 | 206.2 | 63.7 |
-| read 1 | 247.9 | 83.4 |
-| read 2 | -2.8 | 101.2 |
-| write 0 | 307.1 | 69.1 |
-| write 1 | 401.7 | 50.5 |
+| read 0 | 206.2 | 64.5 |
+| read 1 | 239.8 | 84.0 |
+| read 2 | 26.8 | 97.4 |
+| write 0 | 319.2 | 68.1 |
+| write 1 | 393.8 | 49.8 |
 
 ## What is closed and what is open
 
