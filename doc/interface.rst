@@ -626,7 +626,9 @@ Resets
        ``irq`` is low. The core domain runs on: queued commands complete and
        the streams keep moving. No command is pushed by the reset.
    * - Release
-     - A reset is released through its two-stage synchronizer. The ready
+     - A reset is released through its two-stage synchronizer, and the
+       core reset through one more distribution stage (see the
+       specification, *Clocks, resets and modes*). The ready
        outputs rise at most four rising edges of their clock after the
        release (``s_act_ready`` once a command is owed beats, as *Streams*
        states), and a transfer offered from the first cycle after the release

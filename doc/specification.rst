@@ -451,7 +451,21 @@ synchronous paths and are timed.
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite domain. Each
 is asserted asynchronously and released through a two-stage synchronizer of
 ``DFFASRHQNx1`` flops in its own domain. These flops are off the scan chains
-and are bypassed from the port when ``test_mode`` is high. All other flops use
+and are bypassed from the port when ``test_mode`` is high.
+
+The core reset then passes one distribution stage beside each unit of the
+core domain: a ``DFFASRHQNx1`` cleared by ``rst_n`` and loaded from the
+synchronizer output, with the same test-mode bypass. It asserts with the port
+like the synchronizer and releases one ``clk`` edge after it, so every unit
+(and, through the broadcast stages, every tile) leaves reset on the same edge
+while no release path crosses more than half the die in one cycle and fans
+out to more than one unit. The AXI4-Lite readies follow ``rst_n`` through
+their own two-stage synchronizer on ``axi_clk``; as ``axi_clk`` rises with
+every second ``clk`` edge, that synchronizer releases on the same edge as the
+core units or later, except when the two first stages resolve a release that
+meets an edge differently, where the AXI4-Lite side may release one ``clk``
+edge first. A command written in its first cycle reaches the command queue one
+``axi_clk`` cycle later, after the core units have left reset. All other flops use
 synchronous reset. Every ready output and ``m_res_valid`` is forced low while
 the reset of the logic behind it is asserted, as the interface document
 states port by port.

@@ -30,7 +30,7 @@ model = "models/fakeram_256x128.v"
 name = "cae_tile"
 lef = "build/cae_tile/views/cae_tile.lef"
 gds = "build/cae_tile/6_final.gds"
-lib = { slow = "build/cae_tile/views/cae_tile_ss.lib", typical = "build/cae_tile/views/cae_tile_tt.lib", fast = "build/cae_tile/views/cae_tile_ff.lib" }
+lib = { slow = "build/cae_tile/views/cae_tile_SS.lib", typical = "build/cae_tile/views/cae_tile_TT.lib", fast = "build/cae_tile/views/cae_tile_FF.lib" }
 
 # Scan
 [[inserted]]

@@ -74,6 +74,137 @@ module cae_top (
         .rst(axi_core_rst)
     );
 
+    // Core reset distribution
+    // Each unit takes its reset from a stage of its own, so the release crosses the die in
+    // one cycle to a few stages and then fans out locally in the next. Every unit leaves
+    // reset on the same edge, one cycle after the synchronizer.
+    wire command_queue_rst;
+    wire sequencer_rst;
+    wire weight_input_rst;
+    wire weight_fifo_rst;
+    wire activation_input_rst;
+    wire activation_buffer_rst;
+    wire chunk_load_rst;
+    wire input_memory_rst;
+    wire writeback_rst;
+    wire rings_rst;
+    wire drain_rst;
+    wire result_rst;
+    wire broadcast_rst;
+    wire collect_rst;
+
+    cae_reset_stage command_queue_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(command_queue_rst)
+    );
+
+    cae_reset_stage sequencer_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(sequencer_rst)
+    );
+
+    cae_reset_stage weight_input_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(weight_input_rst)
+    );
+
+    cae_reset_stage weight_fifo_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(weight_fifo_rst)
+    );
+
+    cae_reset_stage activation_input_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(activation_input_rst)
+    );
+
+    cae_reset_stage activation_buffer_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(activation_buffer_rst)
+    );
+
+    cae_reset_stage chunk_load_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(chunk_load_rst)
+    );
+
+    cae_reset_stage input_memory_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(input_memory_rst)
+    );
+
+    cae_reset_stage writeback_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(writeback_rst)
+    );
+
+    cae_reset_stage rings_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(rings_rst)
+    );
+
+    cae_reset_stage drain_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(drain_rst)
+    );
+
+    cae_reset_stage result_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(result_rst)
+    );
+
+    cae_reset_stage broadcast_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(broadcast_rst)
+    );
+
+    cae_reset_stage collect_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_in(core_rst),
+        .rst(collect_rst)
+    );
+
     // Registers and command queue
     wire        push_request;
     wire [68:0] push_command;
@@ -125,7 +256,7 @@ module cae_top (
 
     cae_command_queue command_queue (
         .clk(clk),
-        .rst(core_rst),
+        .rst(command_queue_rst),
         .scan_en(scan_en),
         .push_request(push_request),
         .push_command(push_command),
@@ -176,7 +307,7 @@ module cae_top (
 
     cae_sequencer sequencer (
         .clk(clk),
-        .rst(core_rst),
+        .rst(sequencer_rst),
         .command_valid(command_valid),
         .command(command),
         .command_pop(command_pop),
@@ -235,7 +366,7 @@ module cae_top (
         .LIMITED(0)
     ) weight_input (
         .clk(clk),
-        .rst(core_rst),
+        .rst(weight_input_rst),
         .s_data(s_wgt_data),
         .s_valid(s_wgt_valid),
         .s_ready(s_wgt_ready),
@@ -255,7 +386,7 @@ module cae_top (
         .INDEX_BITS(3)
     ) weight_fifo (
         .clk(clk),
-        .rst(core_rst),
+        .rst(weight_fifo_rst),
         .scan_en(scan_en),
         .push(weight_valid),
         .push_data(weight_data),
@@ -281,7 +412,7 @@ module cae_top (
         .LIMITED(1)
     ) activation_input (
         .clk(clk),
-        .rst(core_rst),
+        .rst(activation_input_rst),
         .s_data(s_act_data),
         .s_valid(s_act_valid),
         .s_ready(s_act_ready),
@@ -300,7 +431,7 @@ module cae_top (
         .INDEX_BITS(1)
     ) activation_buffer (
         .clk(clk),
-        .rst(core_rst),
+        .rst(activation_buffer_rst),
         .scan_en(scan_en),
         .push(activation_valid & ~activation_to_load),
         .push_data(activation_data),
@@ -314,7 +445,7 @@ module cae_top (
 
     cae_load chunk_load (
         .clk(clk),
-        .rst(core_rst),
+        .rst(chunk_load_rst),
         .scan_en(scan_en),
         .start(load_start),
         .transposed(load_transposed),
@@ -333,7 +464,7 @@ module cae_top (
 
     cae_input_memory input_memory (
         .clk(clk),
-        .rst(core_rst),
+        .rst(input_memory_rst),
         .load_write(load_write),
         .load_address(load_address),
         .load_data(load_data),
@@ -360,7 +491,7 @@ module cae_top (
 
     cae_writeback writeback (
         .clk(clk),
-        .rst(core_rst),
+        .rst(writeback_rst),
         .start(snap_start),
         .start_drain(snap_drain),
         .start_value(snap_value),
@@ -383,7 +514,7 @@ module cae_top (
 
     cae_rings rings (
         .clk(clk),
-        .rst(core_rst),
+        .rst(rings_rst),
         .enable(ring_read | ring_write),
         .write(ring_write),
         .value(ring_write ? ring_write_value : ring_value),
@@ -402,7 +533,7 @@ module cae_top (
         .CREDITS(10)
     ) drain (
         .clk(clk),
-        .rst(core_rst),
+        .rst(drain_rst),
         .drain_valid(drain_valid),
         .drain_tile(drain_tile),
         .drain_ready(drain_ready),
@@ -416,7 +547,7 @@ module cae_top (
 
     cae_result result (
         .clk(clk),
-        .rst(core_rst),
+        .rst(result_rst),
         .scan_en(scan_en),
         .beat_valid(collected_valid & ~ring_write),
         .beat_data(collected_data),
@@ -435,7 +566,7 @@ module cae_top (
 
     cae_broadcast broadcast (
         .clk(clk),
-        .rst(core_rst),
+        .rst(broadcast_rst),
         .op_valid(op_valid),
         .op(op),
         .bc_weight(bc_weight),
@@ -497,7 +628,7 @@ module cae_top (
     // Collection network
     cae_collect collect (
         .clk(clk),
-        .rst(core_rst),
+        .rst(collect_rst),
         .tile_data(col_data),
         .tile_valid(col_valid),
         .data(collected_data),
