@@ -7,7 +7,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 RTL := $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
 BENCH_RUNS := workload attention convolution first_chunks stalls axi resets drain rfload
 
-.PHONY: all cases bench xcheck ci signoff clean
+.PHONY: all cases bench xcheck ci signoff clean power-sources
 
 all: tile top
 
@@ -58,6 +58,10 @@ checks-top: $(BUILD)/bench/Vcae_tb
 	DESIGN=cae_top openroad -no_init -exit scripts/vt_share.tcl
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
 	scripts/drain_table.sh
+
+# Supply feed points of the top for sign-off (generated, committed)
+power-sources: $(BUILD)/cae_top/2_2_pdn.odb
+	DATABASE=$(abspath $<) OUTPUT=signoff/cae_top.sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
 # Whole sign-off of both levels, tile first
 signoff: tile top

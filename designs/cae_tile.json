@@ -8,7 +8,7 @@
   "reset": {"port": "rst", "active": "high", "sync": true},
   "bench": {
     "top": "cae_tb",
-    "files": ["rtl/common/cae_reset_sync.v", "rtl/common/cae_sram.v", "rtl/top/*.v", "models/fakeram_256x128.v", "tb/cae_tb.sv"],
+    "files": ["rtl/common/cae_reset_stage.v", "rtl/common/cae_reset_sync.v", "rtl/common/cae_sram.v", "rtl/top/*.v", "models/fakeram_256x128.v", "tb/cae_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

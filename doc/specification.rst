@@ -555,3 +555,20 @@ as MY and R0 with its pins toward a shared channel. The die is 1,548 um by
 203 um, so the hop from either end of the spine to its centre is about 750 um.
 The top routes signals on M1 to M7 and carries its power mesh on M7 to M9
 over the tiles' M6 pins, with M5 straps over the SRAMs.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+``clk`` enters on the north edge over the channel between T7 and T8. A buffer
+below the pin drives the root of a binary trunk in the middle of the spine:
+five levels of buffers, with repeaters on the two longest branches, end in 32
+taps about 48 um apart, and every path from the root to a tap has the same
+buffers and the same length of wire. The top's registers hang on the nearest
+tap, each behind a local tree. A clock gate hangs on a trunk node earlier than
+the taps, by the gate's own delay and the tree below it, and each tile's clock
+pin has a buffer of its own on the trunk node that reaches it earlier than the
+top's registers by the tile's insertion delay. Each SRAM shares the leaf net of
+its wrapper's nearest register. The branches (taps, gated trees, tile buffers
+and the ``axi_clk`` tree) are then brought to one arrival by delay buffers at
+their roots, ``axi_clk`` included, because the paths between the two clocks
+are timed.

@@ -44,7 +44,7 @@ TOP_INPUTS_pdn := $(TOP_DIR)/2_1_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)
 TOP_INPUTS_global_place := $(TOP_DIR)/2_2_pdn.odb flow/top/place_global.tcl \
 	flow/common/scan_stitch.tcl flow/top/scan_chains.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_place := $(TOP_DIR)/3_1_global_place.odb flow/top/place_detail.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_TILE_LIB_SS) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/5_route.odb $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)

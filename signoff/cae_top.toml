@@ -1,4 +1,4 @@
-include = "signoff/cae_top.limits.toml"
+include = ["signoff/cae_top.limits.toml", "signoff/cae_top.sources.toml"]
 design = "designs/cae_top.json"
 patience = 6
 related_clocks = [["clk", "axi_clk"]]

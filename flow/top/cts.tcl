@@ -1,6 +1,7 @@
 # Top clock tree
 
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/clock_trunk.tcl
 
 open_top_stage 3_place {SS FF}
 estimate_parasitics -placement
@@ -19,14 +20,305 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $srams] SRAM clock pins held off the tree"
 
-# Build the tree
-# Each tile's clock pin is reached early by the tile's own insertion delay,
-# which the tree builder reads from the tile's Liberty view. Dummy loads are
-# left out, because the builder finds no layout for the inverter that it picks
-# for them (CTS-0118).
+# Take the core clock's sinks off the port
+# Registers go to the trunk's taps, clock gates to the nets that feed the
+# taps' buffers, one buffer earlier, since the gate itself and the tree below
+# it come on top, and each tile to a buffer of its own on the trunk node that
+# reaches it early by the tile's own insertion delay.
+set clk_net [[$block findBTerm clk] getNet]
+set core_sinks {}
+set gate_sinks {}
+set tile_sinks {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        error "cts: the clk port net has a driver inside the macro"
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend gate_sinks $iterm
+    } elseif {$master eq "cae_tile"} {
+        lappend tile_sinks $iterm
+    } else {
+        lappend core_sinks $iterm
+    }
+}
+foreach iterm [concat $core_sinks $gate_sinks $tile_sinks] {
+    $iterm disconnect
+}
+puts "cts: [llength $core_sinks] register clock pins, [llength $gate_sinks] clock gates, [llength $tile_sinks] tiles"
+
+# Build the trunk along the middle of the spine
+set halo 2.16
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set spine_low [ord::dbu_to_microns [$core yMin]]
+set spine_high [expr {[ord::dbu_to_microns [[[lindex [numbered_tiles] 0] getBBox] yMin]] - $halo}]
+set trunk_y [expr {($spine_low + $spine_high) / 2.0}]
+set trunk_levels 5
+set trunk_count 0
+# The port enters on the north edge, so a first buffer below it drives the
+# root at the spine.
+set port_box [[$block findBTerm clk] getBBox]
+set entry_net [trunk_buffer $cts_root_buffer [ord::dbu_to_microns [$port_box xMin]] \
+    [expr {[ord::dbu_to_microns [$core yMax]] - 2 * $row_height}] $clk_net]
+set taps [lsort -real -index 2 [trunk_node $cts_root_buffer 0 $trunk_levels \
+    [expr {($core_x0 + $core_x1) / 2.0}] $trunk_y [expr {$core_x1 - $core_x0}] $entry_net 160.0]]
+set tap_pitch [expr {($core_x1 - $core_x0) / [llength $taps]}]
+puts [format "cts: trunk of %d buffers to %d taps %.1f um apart at y %.1f um" \
+    $trunk_count [llength $taps] $tap_pitch $trunk_y]
+
+proc nearest_tap {iterm} {
+    global taps tap_pitch core_x0
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set index [expr {int(floor(($x - $core_x0) / $tap_pitch))}]
+    return [lindex $taps [expr {max(0, min([llength $taps] - 1, $index))}]]
+}
+foreach iterm $core_sinks {
+    $iterm connect [lindex [nearest_tap $iterm] 0]
+}
+set gated_nets {}
+foreach iterm $gate_sinks {
+    $iterm connect [lindex [nearest_tap $iterm] 1]
+    lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
+}
+
+# Build the local trees
+# Each tap, each clock gate's output and the axi_clk port get a tree of
+# their own. Dummy loads are left out, because the builder finds no layout for the inverter that it
+# picks for them (CTS-0118).
+set axi_net [[$block findBTerm axi_clk] getNet]
+set loaded_taps {}
+foreach tap $taps {
+    if {[llength [[lindex $tap 0] getITerms]] > 1} {
+        lappend loaded_taps $tap
+    }
+}
+set clock_roots [concat [lmap tap $loaded_taps {[lindex $tap 0] getName}] \
+    [lmap net $gated_nets {$net getName}] [list [$axi_net getName]]]
 repair_clock_inverters
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -clk_nets [join $clock_roots " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the branches
+# A branch is a tap, a clock gate's output, a tile's buffer or the axi_clk
+# port. Its arrival is the mean over its registers at SS, a tile counting as
+# its insertion delay after its clock pin. Every branch is
+# brought to the latest by delay buffers at its root. axi_clk is balanced to
+# the same arrival, because the paths between the two clocks are timed.
+set tile_insertion 0.0
+set file [open $::env(TILE_LIB_SS)]
+set tile_lib [read $file]
+close $file
+if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $tile_lib -> tile_insertion]} {
+    error "cts: no insertion delay on the tile's clock pin in $::env(TILE_LIB_SS)"
+}
+puts [format "cts: tile insertion delay %.1f ps" $tile_insertion]
+
+# The branch above a clock pin
+# A branch starts at the first net up the tree that a trunk or delay buffer,
+# a copy of one that the builder made, a clock gate or a port drives.
+proc branch_of {net} {
+    global branch_by_net
+    set path {}
+    while 1 {
+        set name [$net getName]
+        if {[dict exists $branch_by_net $name]} {
+            set branch [dict get $branch_by_net $name]
+            break
+        }
+        lappend path $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set branch $name
+            break
+        }
+        set inst [$driver getInst]
+        set inst_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^clk_(trunk|delay)_|clone} $inst_name] || [string match ICG* $master]} {
+            set branch $name
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "cts: the clock path [join $path { <- }] ends on $inst_name ($master)"
+        }
+        set net [$input getNet]
+    }
+    foreach name $path {
+        dict set branch_by_net $name $branch
+    }
+    return $branch
+}
+
+proc branch_arrivals {} {
+    global branch_by_net tile_insertion
+    set branch_by_net {}
+    set sums {}
+    set weights {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *DFF* $master] || [string match SDF* $master]} {
+            set extra 0.0
+            set weight 1
+        } elseif {$master eq "cae_tile"} {
+            set extra $tile_insertion
+            set weight 1
+        } else {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} continue
+        set branch [branch_of [$iterm getNet]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "cts: no clock arrival at [get_full_name $pin]"
+        }
+        dict incr weights $branch $weight
+        if {![dict exists $sums $branch]} {
+            dict set sums $branch 0.0
+        }
+        dict set sums $branch [expr {[dict get $sums $branch] + $weight * ($arrival + $extra)}]
+    }
+    set means {}
+    dict for {branch sum} $sums {
+        dict set means $branch [expr {$sum / [dict get $weights $branch]}]
+    }
+    return $means
+}
+
+set delay_master [lindex $cts_buffers 0]
+
+# Trunk nodes with their location and arrival
+# The taps are left out, since delay is added at their roots.
+proc trunk_nodes {} {
+    global taps
+    set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
+    set nodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clk_trunk_\d+$} [$inst getName]]} continue
+        if {[[[$inst findITerm Y] getNet] getName] in $tap_nets} continue
+        lappend nodes [list [[$inst findITerm Y] getNet] [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
+            [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    }
+    return $nodes
+}
+
+# The latest trunk node within reach of x that arrives by limit, or the
+# earliest within reach if none does
+proc pick_node {nodes x limit reach} {
+    set best ""
+    set earliest ""
+    foreach node $nodes {
+        lassign $node net node_x arrival
+        if {abs($node_x - $x) > $reach} continue
+        if {$earliest eq "" || $arrival < [lindex $earliest 2]} {
+            set earliest $node
+        }
+        if {$arrival <= $limit && ($best eq "" || $arrival > [lindex $best 2])} {
+            set best $node
+        }
+    }
+    return [expr {$best ne "" ? $best : $earliest}]
+}
+
+# Give each tile a clock buffer of its own, first on the net that feeds the
+# nearest tap's buffer
+set tile_buffers {}
+foreach iterm $tile_sinks {
+    set box [$iterm getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [$box yMin]]
+    incr trunk_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] clk_delay_tile_$trunk_count]
+    [$buffer findITerm A] connect [lindex [nearest_tap $iterm] 1]
+    set tile_net [odb::dbNet_create $block clk_delay_tile_${trunk_count}_out]
+    $tile_net setSigType CLOCK
+    [$buffer findITerm Y] connect $tile_net
+    $iterm connect $tile_net
+    $buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu [expr {$pin_y - $halo - $row_height}]]
+    $buffer setPlacementStatus PLACED
+    lappend tile_buffers $buffer
+}
+estimate_parasitics -placement
+
+# Move the clock gates and the tiles up the trunk
+# Each gate's branch and each tile lie a delay of their own after the trunk
+# node that feeds them: the gate and the tree below it, or the tile's buffer
+# and insertion delay. Each moves to the latest trunk node within 200 um
+# that brings it to the taps' arrival, so that little delay is left to add.
+set means [branch_arrivals]
+set tap_target 0.0
+foreach tap $loaded_taps {
+    set name [[lindex $tap 0] getName]
+    if {[dict exists $means $name]} {
+        set tap_target [expr {max($tap_target, [dict get $means $name])}]
+    }
+}
+set nodes [trunk_nodes]
+set movable {}
+foreach iterm $gate_sinks {
+    lappend movable $iterm [[[$iterm getInst] findITerm GCLK] getNet]
+}
+foreach buffer $tile_buffers {
+    lappend movable [$buffer findITerm A] [[$buffer findITerm Y] getNet]
+}
+foreach {input branch_net} $movable {
+    set branch [$branch_net getName]
+    set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+    set own_delay [expr {[dict get $means $branch] - [get_property $input_pin arrival_max_rise]}]
+    set x [ord::dbu_to_microns [lindex [[$input getInst] getLocation] 0]]
+    set node [pick_node $nodes $x [expr {$tap_target - $own_delay - 20.0}] 200.0]
+    $input disconnect
+    $input connect [lindex $node 0]
+    puts [format "cts: %s (%.1f ps after its node) on %s at %.1f ps" [[$input getInst] getName] \
+        $own_delay [[lindex $node 0] getName] [lindex $node 2]]
+}
+estimate_parasitics -placement
+
+# Add delay at the roots of the early branches
+# The target is fixed at the latest branch, and the number of buffers that
+# a branch still needs follows from what its earlier buffers gave.
+set means [branch_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set sorted [lsort -real -stride 2 -index 1 $means]
+puts [format "cts: %d branches from %.1f to %.1f ps before balancing" [dict size $means] \
+    [lindex $sorted 1] $target]
+foreach {branch mean} [concat [lrange $sorted 0 9] [lrange $sorted end-9 end]] {
+    puts [format "cts:   %-48s %7.1f ps" $branch $mean]
+}
+set history {}
+for {set round 1} {$round <= 8} {incr round} {
+    set inserted 0
+    set next_history {}
+    dict for {branch mean} $means {
+        set deficit [expr {$target - $mean}]
+        if {$deficit < 10.0} continue
+        set rate 30.0
+        if {[dict exists $history $branch]} {
+            lassign [dict get $history $branch] before count
+            set rate [expr {min(150.0, max(15.0, ($mean - $before) / $count))}]
+        }
+        set count [expr {max(1, int(floor($deficit / $rate)))}]
+        set net [delay_group [[ord::get_db_block] findNet $branch] $count $delay_master]
+        dict set next_history [$net getName] [list $mean $count]
+        incr inserted $count
+    }
+    set history $next_history
+    if {!$inserted} break
+    estimate_parasitics -placement
+    set means [branch_arrivals]
+    puts [format "cts: round %d inserted %d delay buffers, branches from %.1f to %.1f ps" $round $inserted \
+        [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+set sorted [lsort -real -stride 2 -index 1 $means]
+puts [format "cts: %d branches from %.1f to %.1f ps after balancing" [dict size $means] \
+    [lindex $sorted 1] [lindex $sorted end]]
 
 # Hang each SRAM on the leaf net of its wrapper's nearest register
 dict for {sram root_net} $srams {
@@ -54,7 +346,6 @@ dict for {sram root_net} $srams {
     puts "cts: [$sram getName] clocked with [$nearest getName]"
 }
 set_propagated_clock [all_clocks]
-join_fences
 detailed_placement
 
 # Read the constraints against the built tree
@@ -68,7 +359,6 @@ report_stage 4_1_cts_before_repair
 
 # Repair setup at SS and hold at SS and FF
 repair_timing -setup -hold -hold_margin 10
-join_fences
 detailed_placement
 check_placement -verbose
 

@@ -69,21 +69,3 @@ proc numbered_tiles {} {
     return $ordered
 }
 
-# Let new cells join the fence that they stand in
-# Repair and hold buffers belong to no group, so the legalizer could not place
-# those that land inside a fence (DPL-0036). Each joins the fence around it
-# before every detailed placement.
-proc join_fences {} {
-    set block [ord::get_db_block]
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set group [lindex [$region getGroups] 0]
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-            lassign [$inst getLocation] x y
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-            }
-        }
-    }
-}

@@ -12,7 +12,6 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Legalize
-join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -20,7 +19,6 @@ check_placement -verbose
 # Repair setup against the ideal clocks
 estimate_parasitics -placement
 repair_timing -setup
-join_fences
 detailed_placement
 check_placement -verbose
 

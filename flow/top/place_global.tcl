@@ -3,126 +3,18 @@
 source [file dirname [info script]]/open.tcl
 
 open_top_stage 2_2_pdn SS
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Tie cells beside their loads
 foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]] 0]
 }
 
-# Fence the stages of the networks
-# A register between two distant ends could settle anywhere on the way, so
-# each stage is fenced where its hop is planned: a collection bank under the
-# pins of each tile, a broadcast quarter bank and a collection quarter merge
-# under the middle of each group of four tiles, the broadcast root and the
-# centre merge at the spine centre, and the wrapper registers of each SRAM
-# pair in the pair's channel.
-set block [ord::get_db_block]
-set halo 2.16
-set tiles [numbered_tiles]
-set core [$block getCoreArea]
-set spine_low [ord::dbu_to_microns [$core yMin]]
-set spine_high [expr {[ord::dbu_to_microns [[[lindex $tiles 0] getBBox] yMin]] - $halo}]
-
-proc box_um {inst} {
-    set box [$inst getBBox]
-    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
-
-proc channel_centre {west east} {
-    return [expr {([lindex [box_um $west] 2] + [lindex [box_um $east] 0]) / 2}]
-}
-
-set fences {}
-proc fence {name x0 y0 x1 y1 pattern} {
-    global fences
-    dict set fences $name [list $x0 $y0 $x1 $y1 $pattern]
-}
-
-for {set tile 0} {$tile < 16} {incr tile} {
-    lassign [box_um [lindex $tiles $tile]] x0 y0 x1 y1
-    set low [expr {128 * $tile}]
-    set high [expr {128 * $tile + 127}]
-    fence collect_bank_$tile [expr {$x0 + 4}] [expr {$spine_high - 10.8}] [expr {$x1 - 4}] $spine_high \
-        [list collect.bank_data $low $high collect.bank_valid $tile $tile]
-}
-for {set quarter 0} {$quarter < 4} {incr quarter} {
-    set centre [channel_centre [lindex $tiles [expr {4 * $quarter + 1}]] [lindex $tiles [expr {4 * $quarter + 2}]]]
-    fence quarter_$quarter [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
-        [list broadcast.quarter_data [expr {128 * $quarter}] [expr {128 * $quarter + 127}] \
-            broadcast.quarter_op [expr {60 * $quarter}] [expr {60 * $quarter + 59}] \
-            broadcast.quarter_sc [expr {32 * $quarter}] [expr {32 * $quarter + 31}] \
-            broadcast.quarter_valid $quarter $quarter broadcast.quarter_rst $quarter $quarter \
-            collect.quarter_data [expr {128 * $quarter}] [expr {128 * $quarter + 127}] \
-            collect.quarter_valid $quarter $quarter]
-}
-set centre [channel_centre [lindex $tiles 7] [lindex $tiles 8]]
-fence centre [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
-    {broadcast.root_ 0 -1 collect.data 0 127 collect.valid -1 -1}
-
-# SRAM pairs, west SRAM mirrored
-set mirrored {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
-        lappend mirrored $inst
-    }
-}
-set pair 0
-foreach west $mirrored {
-    lassign [box_um $west] x0 y0 x1 y1
-    foreach east [$block getInsts] {
-        if {[[$east getMaster] getName] ne "fakeram_256x128" || [$east getOrient] ne "R0"} continue
-        lassign [box_um $east] east_x0 east_y0
-        if {$east_y0 == $y0 && $east_x0 > $x1 && $east_x0 - $x1 < 20.0} {
-            set wrappers [lmap inst [list $west $east] {regsub {\.macro$} [string map {\\ {}} [$inst getName]] {}}]
-            fence sram_pair_$pair [expr {$x1 + $halo}] $y0 [expr {$east_x0 - $halo}] $y1 \
-                [list "[lindex $wrappers 0]." 0 -1 "[lindex $wrappers 1]." 0 -1]
-            incr pair
-        }
-    }
-}
-
-# Fill the fences
-# Each pattern entry is a register name and a bit range. A range of 0 to -1
-# takes every register that begins with the name, and -1 to -1 the single
-# register of that name.
-set members {}
-foreach inst [$block getInsts] {
-    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^(.*?)(?:\[(\d+)\])?_reg$} $name -> register bit]} continue
-    dict for {fence_name fence_spec} $fences {
-        foreach {prefix low high} [lindex $fence_spec 4] {
-            if {$low == 0 && $high == -1} {
-                set hit [string equal -length [string length $prefix] $prefix $name]
-            } elseif {$low == -1} {
-                set hit [expr {$register eq $prefix && $bit eq ""}]
-            } else {
-                set hit [expr {$register eq $prefix && $bit ne "" && $bit >= $low && $bit <= $high}]
-            }
-            if {$hit} {
-                dict lappend members $fence_name $inst
-                break
-            }
-        }
-    }
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-dict for {fence_name fence_spec} $fences {
-    lassign $fence_spec x0 y0 x1 y1
-    if {![dict exists $members $fence_name]} {
-        error "place: fence $fence_name holds no register"
-    }
-    set region [odb::dbRegion_create $block $fence_name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region $fence_name]
-    foreach inst [dict get $members $fence_name] {
-        $group addInst $inst
-    }
-    puts [format "place: fence %-16s %4d registers in %.1f %.1f %.1f %.1f" $fence_name \
-        [llength [dict get $members $fence_name]] $x0 $y0 $x1 $y1]
-}
+# No fences
+# Regions around the network stages and the SRAM wrappers, exclusive and
+# then inclusive, both left the legalizer unable to place a few hundred cells
+# after repair (DPL-0036), so the stages are placed by wire length alone.
 
 # Place
 # The top's own logic covers a small part of the core, so the density keeps
@@ -163,6 +55,11 @@ foreach bterm [$block getBTerms] {
         }
         $bterm disconnect
         $bterm connect $gated_net
+        # The inner net keeps no port name, or the written netlist would
+        # drive the port twice.
+        if {$source_net eq $port_net} {
+            $port_net rename scan_out_source_$chain
+        }
         [$gate findITerm A] connect $source_net
         [$gate findITerm Y] connect $gated_net
         if {$source_net ne $port_net && ![llength [$port_net getITerms]]} {
@@ -176,6 +73,55 @@ foreach bterm [$block getBTerms] {
     incr gates
 }
 puts "scan: $gates scan ports gated with scan_en"
+
+# Buffer scan_en by location
+# scan_en reaches every flop of the top. Left whole, the repair's Steiner
+# estimate of an 11,000-pin net is rebuilt at every buffer and repair took
+# hours, so the net gets a tree here: its loads are taken in order of x in
+# groups of 24, each group behind a buffer at its centre, and the buffers in
+# turn, until the port drives at most 24 loads.
+proc buffer_tree {net master group} {
+    set block [ord::get_db_block]
+    set level 0
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {[llength $loads] <= $group} break
+        incr level
+        set loads [lsort -integer -index 1 $loads]
+        set count 0
+        for {set first 0} {$first < [llength $loads]} {incr first $group} {
+            set members [lrange $loads $first [expr {$first + $group - 1}]]
+            set x 0
+            set y 0
+            foreach member $members {
+                set x [expr {$x + [lindex $member 1]}]
+                set y [expr {$y + [lindex $member 2]}]
+            }
+            set name [$net getName]_tree_${level}_$count
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_out]
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+        puts "place: [$net getName] level $level has $count buffers"
+    }
+}
+buffer_tree [[$block findBTerm scan_en] getNet] [$db findMaster BUFx4_ASAP7_75t_$primary_vt] 24
 
 estimate_parasitics -placement
 report_stage 3_1_global_place

@@ -15,16 +15,19 @@ report_stage 5_1_global_route_before_repair
 # Repair with routed parasitics
 repair_design
 global_route -start_incremental
-join_fences
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin 10
 global_route -start_incremental
-join_fences
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# Repair antennas with diodes on the routed guides
+repair_antennas -iterations 3
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/antenna_global.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
