@@ -346,7 +346,7 @@ dict for {sram root_net} $srams {
     puts "cts: [$sram getName] clocked with [$nearest getName]"
 }
 set_propagated_clock [all_clocks]
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 
 # Read the constraints against the built tree
 # Port budgets count from the mean clock arrival at the registers, which
@@ -357,9 +357,18 @@ estimate_parasitics -placement
 report_clock_skew
 report_stage 4_1_cts_before_repair
 
-# Repair setup at SS and hold at SS and FF
-repair_timing -setup -hold -hold_margin 10
-detailed_placement
+# Repair hold at SS and FF
+# Setup is not repaired here: the worst placed paths miss by 1.5 to 1.7 ns
+# because the network stages were placed far from their hops, which repair
+# cannot mend, and its setup passes over those 600 endpoints ran for more
+# than half an hour without progress. Setup stays open until the placement
+# holds the stages in place, and hold is repaired even where that costs
+# setup on the failing paths. The clock's insertion of about 1 ns leaves
+# each branch some 50 ps of derate against its neighbours, which took more
+# than the default share of hold buffers (RSZ-0060 at 11,506), so the share is
+# lifted.
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 100
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -8,6 +8,13 @@ set_thread_count 4
 set sram_lef $platform_dir/lef/fakeram_256x128.lef
 set sram_lib $platform_lib_dir/fakeram_256x128.lib
 
+# Legalizing reach in sites and rows
+# Hold repair puts some 14,000 buffers into the spine, and the default reach
+# of 500 sites and 100 rows left 39 command queue registers unplaced
+# (DPL-0036), so later legalizations may move a cell up to 108 um along the
+# spine and across its whole height.
+set legalize_reach {2000 200}
+
 # Read the layout views of the cells and macros
 proc read_top_lefs {} {
     global sram_lef

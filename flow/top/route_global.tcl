@@ -15,12 +15,22 @@ report_stage 5_1_global_route_before_repair
 # Repair with routed parasitics
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10
+# Repair hold at SS and FF
+# Setup is not repaired here: the worst placed paths miss by 1.5 to 1.7 ns
+# because the network stages were placed far from their hops, which repair
+# cannot mend, and its setup passes over those 600 endpoints ran for more
+# than half an hour without progress. Setup stays open until the placement
+# holds the stages in place, and hold is repaired even where that costs
+# setup on the failing paths. The clock's insertion of about 1 ns leaves
+# each branch some 50 ps of derate against its neighbours, which took more
+# than the default share of hold buffers (RSZ-0060 at 11,506), so the share is
+# lifted.
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 100
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental
 check_placement -verbose
 
