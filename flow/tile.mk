@@ -36,7 +36,8 @@ TILE_INPUTS_place := $(TILE_DIR)/3_1_global_place.odb flow/common/place_detail.t
 TILE_INPUTS_cts := $(TILE_DIR)/3_place.odb flow/common/cts.tcl $(TILE_SDC) $(TILE_COMMON)
 TILE_INPUTS_global_route := $(TILE_DIR)/4_cts.odb flow/common/route_global.tcl $(TILE_SDC) $(TILE_COMMON)
 TILE_INPUTS_route := $(TILE_DIR)/5_1_global_route.odb flow/common/route_detail.tcl $(TILE_SDC) $(TILE_COMMON)
-TILE_INPUTS_finish := $(TILE_DIR)/5_route.odb flow/common/finish.tcl $(TILE_SDC) $(TILE_COMMON)
+TILE_INPUTS_eco := $(TILE_DIR)/5_route.odb $(TILE_DIR)/5_route.spef flow/common/eco.tcl $(TILE_SDC) $(TILE_COMMON)
+TILE_INPUTS_finish := $(TILE_DIR)/5_2_eco.odb flow/common/finish.tcl $(TILE_SDC) $(TILE_COMMON)
 TILE_INPUTS_views := $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef flow/common/views.tcl $(TILE_SDC) $(TILE_COMMON)
 TILE_INPUTS_check := $(TILE_DIR)/3_1_global_place.odb scripts/check_tile_gpl.tcl $(TILE_SDC) $(TILE_COMMON)
 
@@ -59,7 +60,8 @@ $(TILE_DIR)/hash/place: $(TILE_DIR)/3_1_global_place.odb
 $(TILE_DIR)/hash/cts: $(TILE_DIR)/3_place.odb
 $(TILE_DIR)/hash/global_route: $(TILE_DIR)/4_cts.odb
 $(TILE_DIR)/hash/route: $(TILE_DIR)/5_1_global_route.odb
-$(TILE_DIR)/hash/finish: $(TILE_DIR)/5_route.odb
+$(TILE_DIR)/hash/eco: $(TILE_DIR)/5_route.odb
+$(TILE_DIR)/hash/finish: $(TILE_DIR)/5_2_eco.odb
 $(TILE_DIR)/hash/views: $(TILE_DIR)/6_final.odb
 $(TILE_DIR)/hash/check: $(TILE_DIR)/3_1_global_place.odb
 
@@ -90,6 +92,9 @@ $(TILE_DIR)/5_1_global_route.odb: $(TILE_DIR)/hash/global_route
 
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/hash/route
 	$(call tile_run,5_route,$(call tile_openroad,route_detail))
+
+$(TILE_DIR)/5_2_eco.odb: $(TILE_DIR)/hash/eco
+	$(call tile_run,5_2_eco,$(call tile_openroad,eco))
 
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.gds &: $(TILE_DIR)/hash/finish
 	$(call tile_run,6_final,$(call tile_openroad,finish))

@@ -39,3 +39,8 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer or test logic to bypass; the port keeps the tile's test interface complete for the chip's test controller"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_op[59]"]
+reason = "bit 59 of the micro-operation is reserved and zero in the specification's operation table; every tile receives the whole 60-bit word from the broadcast network and reads none of it"
