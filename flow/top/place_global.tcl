@@ -11,10 +11,122 @@ foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]] 0]
 }
 
-# No fences
-# Regions around the network stages and the SRAM wrappers, exclusive and
-# then inclusive, both left the legalizer unable to place a few hundred cells
-# after repair (DPL-0036), so the stages are placed by wire length alone.
+# Fence the stages of the networks for global placement
+# A register between two distant ends settles anywhere on the way when
+# placement follows wire length alone: the quarter bank serving T12 to T15
+# stood at the west end and the broadcast root 470 um west of the centre.
+# Each stage is therefore fenced where its hop is planned: a collection bank under the
+# pins of each tile, a broadcast quarter bank and a collection quarter merge
+# under the middle of each group of four tiles, the broadcast root and the
+# centre merge at the spine centre, and the wrapper registers of each SRAM
+# pair in the pair's channel.
+set block [ord::get_db_block]
+set halo 2.16
+set tiles [numbered_tiles]
+set core [$block getCoreArea]
+set spine_low [ord::dbu_to_microns [$core yMin]]
+set spine_high [expr {[ord::dbu_to_microns [[[lindex $tiles 0] getBBox] yMin]] - $halo}]
+
+proc box_um {inst} {
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+proc channel_centre {west east} {
+    return [expr {([lindex [box_um $west] 2] + [lindex [box_um $east] 0]) / 2}]
+}
+
+set fences {}
+proc fence {name x0 y0 x1 y1 pattern} {
+    global fences
+    dict set fences $name [list $x0 $y0 $x1 $y1 $pattern]
+}
+
+for {set tile 0} {$tile < 16} {incr tile} {
+    lassign [box_um [lindex $tiles $tile]] x0 y0 x1 y1
+    set low [expr {128 * $tile}]
+    set high [expr {128 * $tile + 127}]
+    fence collect_bank_$tile [expr {$x0 + 4}] [expr {$spine_high - 10.8}] [expr {$x1 - 4}] $spine_high \
+        [list collect.bank_data $low $high collect.bank_valid $tile $tile]
+}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set centre [channel_centre [lindex $tiles [expr {4 * $quarter + 1}]] [lindex $tiles [expr {4 * $quarter + 2}]]]
+    fence quarter_$quarter [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
+        [list broadcast.quarter_data [expr {128 * $quarter}] [expr {128 * $quarter + 127}] \
+            broadcast.quarter_op [expr {60 * $quarter}] [expr {60 * $quarter + 59}] \
+            broadcast.quarter_sc [expr {32 * $quarter}] [expr {32 * $quarter + 31}] \
+            broadcast.quarter_valid $quarter $quarter broadcast.quarter_rst $quarter $quarter \
+            collect.quarter_data [expr {128 * $quarter}] [expr {128 * $quarter + 127}] \
+            collect.quarter_valid $quarter $quarter]
+}
+set centre [channel_centre [lindex $tiles 7] [lindex $tiles 8]]
+fence centre [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
+    {broadcast.root_ 0 -1 collect.data 0 127 collect.valid -1 -1}
+
+# SRAM pairs, west SRAM mirrored
+set mirrored {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+        lappend mirrored $inst
+    }
+}
+set pair 0
+foreach west $mirrored {
+    lassign [box_um $west] x0 y0 x1 y1
+    foreach east [$block getInsts] {
+        if {[[$east getMaster] getName] ne "fakeram_256x128" || [$east getOrient] ne "R0"} continue
+        lassign [box_um $east] east_x0 east_y0
+        if {$east_y0 == $y0 && $east_x0 > $x1 && $east_x0 - $x1 < 20.0} {
+            set wrappers [lmap inst [list $west $east] {regsub {\.macro$} [string map {\\ {}} [$inst getName]] {}}]
+            fence sram_pair_$pair [expr {$x1 + $halo}] $y0 [expr {$east_x0 - $halo}] $y1 \
+                [list "[lindex $wrappers 0]." 0 -1 "[lindex $wrappers 1]." 0 -1]
+            incr pair
+        }
+    }
+}
+
+# Fill the fences
+# Each pattern entry is a register name and a bit range. A range of 0 to -1
+# takes every register that begins with the name, and -1 to -1 the single
+# register of that name.
+set members {}
+foreach inst [$block getInsts] {
+    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*?)(?:\[(\d+)\])?_reg$} $name -> register bit]} continue
+    dict for {fence_name fence_spec} $fences {
+        foreach {prefix low high} [lindex $fence_spec 4] {
+            if {$low == 0 && $high == -1} {
+                set hit [string equal -length [string length $prefix] $prefix $name]
+            } elseif {$low == -1} {
+                set hit [expr {$register eq $prefix && $bit eq ""}]
+            } else {
+                set hit [expr {$register eq $prefix && $bit ne "" && $bit >= $low && $bit <= $high}]
+            }
+            if {$hit} {
+                dict lappend members $fence_name $inst
+                break
+            }
+        }
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {fence_name fence_spec} $fences {
+    lassign $fence_spec x0 y0 x1 y1
+    if {![dict exists $members $fence_name]} {
+        error "place: fence $fence_name holds no register"
+    }
+    set region [odb::dbRegion_create $block $fence_name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $fence_name]
+    foreach inst [dict get $members $fence_name] {
+        $group addInst $inst
+    }
+    puts [format "place: fence %-16s %4d registers in %.1f %.1f %.1f %.1f" $fence_name \
+        [llength [dict get $members $fence_name]] $x0 $y0 $x1 $y1]
+}
 
 # Place
 # The top's own logic covers a small part of the core, so the density keeps
@@ -22,6 +134,22 @@ foreach tie [list $tie_high $tie_low] {
 # driven by wire length alone, because the timing-driven passes spent half an
 # hour buffering the long spine nets, which repair does again afterwards.
 global_placement -density $::env(PLACE_DENSITY)
+
+# Lift the fences
+# Held through legalization and repair, the fences left the legalizer no room
+# for the buffers that repair put beside them (DPL-0036, exclusive and
+# inclusive alike), so they serve global placement only. The registers then
+# move no further than legalization and repair take them.
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "place: fences lifted after global placement"
 
 # Stitch the scan chains by location
 source [file dirname [info script]]/../common/scan_stitch.tcl
