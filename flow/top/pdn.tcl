@@ -33,7 +33,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-define_pdn_grid -name tiles -macro -cells cae_tile -voltage_domains CORE -halo 0
+# The halo keeps the rows' M5 and M6 straps 2.16 um from every tile edge.
+# With none, straps in the channels and under the south edge stood beside
+# pins near the tiles' corners, which the router then could not reach
+# (DRT-0073 on bc_data[0] of seven tiles and on chain_in_data[0] of T0).
+define_pdn_grid -name tiles -macro -cells cae_tile -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
