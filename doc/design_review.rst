@@ -111,7 +111,8 @@ folder and the README, or says that the run has not been made.
      - Quarter merges and a centre merge, ring selection at the east end,
        single row.
      - global route of the top, overflow in the spine
-     - not run (top not routed)
+     - not measured: the top's global routing stopped in pin access
+       (DRT-0073) near the tiles' corners; the grid was changed after
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -127,13 +128,15 @@ folder and the README, or says that the run has not been made.
      - Estimate corrected at the first synthesis; room for hold buffers in
        the channels between SRAM pairs.
      - top synthesis and post-tree cell counts
-     - 31,797 cells at synthesis, 43,847 placed; tree not completed
+     - 31,828 after scan, 44,126 placed, 61,423 after the tree with
+       15,257 hold buffers, against the ceiling of 32,000
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
      - 240 ps with the 10% derate, and a read register beside each SRAM.
      - top timing at SS with the SRAM derate
-     - placed top misses setup by 1,627 ps (estimate)
+     - after the tree, setup -1,680 ps and hold -399.5 ps at the top,
+       placement estimate; the worst paths are network hops, not SRAM reads
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow

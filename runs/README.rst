@@ -68,3 +68,33 @@ record of each run that decided something is in this folder.
      - not run
      - not run
      -
+   * - tile_place_route (full sign-off)
+     - tile
+     - 1399c7f, flow d21394f
+     - GDS, views, full sign-off run
+     - +23.9
+     - 0
+     - +7.3
+     - 0
+     - 0 (DRC deck and router)
+     - 5,433
+   * - top_place (reset stages)
+     - top
+     - 000fcd2, flow fbd7204 and 679db65
+     - clock tree; global routing stopped (DRT-0073)
+     - -1,680 (after tree)
+     - -411.2
+     - -399.5
+     - not run
+     - not run
+     - 9,899
+   * - top_place (fenced trial)
+     - top
+     - 000fcd2, flow ea64fb3
+     - placement
+     - -1,227
+     - -187.5
+     - +12.7 (ideal clocks)
+     - not run
+     - not run
+     - 8,672

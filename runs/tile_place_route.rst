@@ -159,3 +159,66 @@ the timing group. The rest of the tile's sign-off run was not made.
 ``scripts/regfile_slack.tcl`` on this run gives read ports 0, 1 and 2 setup
 slacks of 206.2, 239.8 and 26.8 ps, write ports 0 and 1 319.2 and 393.8 ps,
 and hold slacks from 49.8 to 97.4 ps.
+
+Run with buffered ports and the full sign-off run
+-------------------------------------------------
+
+``make tile`` with the flow of ``d21394f`` (ports buffered before repair,
+20 ps setup margin), 6 threads, redone from detailed placement. Routed:
+39,108 cells, 5,433 um2, 53.9% of the core, 0 router violations.
+``build/cae_tile/reports/6_final.rpt``::
+
+    setup WNS 23.9 ps, TNS 0.0 ps
+    hold WNS 7.0 ps
+    23.9    760.1  regfile/read_select2[1]_reg/QN -> lane[14].mac_lane/operand_b[6]_reg/D
+
+Then ``signoff run signoff/cae_tile.toml``, every check, about 30 minutes.
+Every check that ran passed except these three::
+
+    OPEN  structure    6 of 7 items passed
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": bc_op[59]
+    OPEN  electrical   16 of 19 items passed
+            fail slew/func/FF: 21 pins over; worst softmax/_3360_/A 0.3247 ns (at most 0.32)
+    OPEN  record       0 of 1 items passed
+
+The other groups failed only on rows of ``signoff/pending`` that no longer
+failed, which were then removed. The figures of that run::
+
+    setup_slack_ns=0.023856 hold_slack_ns=0.007323 (FF) clock_skew_ns=0.0188
+    clock_latency_ns=0.226 power_mw=16.07 clock_power_mw=4.80 ir_drop_pct=0.142
+    drc_violations=0 router_violations=0 lines_percent=100 branches_percent=100
+    mutants_percent=90 control_mutants_percent=95 utilisation_pct=53.9
+
+``bc_op[59]`` is the reserved bit of the operation word and is now allowed as
+unread, with its reason, in the tile's configuration. The slew miss lies on
+one softmax net whose 21 loads exceed the fast corner's 320 ps limit, which
+the flow's repair at SS did not check; the ECO stage (``flow/common/eco.tcl``,
+``make build/cae_tile/5_2_eco.odb``) repairs it on the routed database. Its
+first run found the 21 pins as one slew violation, inserted one buffer and
+rerouted 20 nets.
+
+Own checks on this routed tile (``make checks-tile``): both chains of 2,399
+flops shift (``scan_shift: PASS cae_tile, 2 chains``); 16,666 LVT, 22,436 RVT
+and 6 SLVT cells (0.0%); register file ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup slack (ps)
+     - Hold slack (ps, FF)
+   * - read 0
+     - 206.9
+     - 63.7
+   * - read 1
+     - 244.4
+     - 83.9
+   * - read 2
+     - 23.9
+     - 99.9
+   * - write 0
+     - 310.1
+     - 69.1
+   * - write 1
+     - 393.5
+     - 53.0

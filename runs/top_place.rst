@@ -60,3 +60,68 @@ flow of this commit therefore does not reach a placed database.
 the names ``scan_out[0..31]`` inside the top, so the written netlist gives
 each of those ports two drivers. With the nets renamed in a scratch copy, all
 36 chains shifted correctly. The top's scan step must rename them.
+
+Runs with the reset stages and the own clock trunk
+--------------------------------------------------
+
+RTL ``000fcd2`` (a reset stage beside each unit) with the flow of
+``fbd7204``: no fences, a buffer tree for ``scan_en``, 4 threads. The top was
+placed against the views of the tile's run of ``d21394f`` before its last
+re-run (same pins; the abstract's obstruction reached 0.036 um further
+north), and its tree was built with the views of that re-run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - scan
+     - 31,828 cells, 10,977 scan flops; 14 reset stages and 6 synchronizer
+       flops stay off the chains
+   * - floorplan
+     - die 1,505.1 um by 197.9 um, tile channels 8.05 um, spine 45.1 um
+   * - global placement
+     - ``scan_en`` tree of 462 and 20 buffers; scan chains of 3,592, 3,593,
+       3,593 and 199 flops
+   * - placement
+     - 44,126 cells, 8,401 um2, WNS -1,602 ps, TNS -315.0 ns, hold +12.2 ps
+       (ideal clocks)
+   * - clock tree
+     - own trunk (runs/top_clock_tree.rst); 61,423 cells, WNS -1,680 ps, hold
+       -399.5 ps after 15,257 hold buffers
+   * - global routing
+     - stopped in pin access::
+
+           [ERROR DRT-0073] No access point for tiles\[11\].row_tile/bc_data[0] (cae_tile).
+           [ERROR DRT-0073] No access point for tiles\[0\].row_tile/chain_in_data[0] (cae_tile).
+
+The reset paths now meet the one-period bound at placement (the worst,
+``rst_n`` to ``chunk_load.done_reg``, +58.1 ps). Repair of the first attempt
+ran for over half an hour inside the Steiner estimate of the 11,000-pin
+``scan_en`` net, hence its tree. The failing pins, ``bc_data[0]`` of seven
+tiles and ``chain_in_data[0]`` of T0, lie near the tiles' south-west corners,
+beside the rows' straps that the power grid ran up to the tile edges; the
+grid now keeps them 2.16 um away (``pdn.tcl``, after this run).
+
+The worst placed paths showed where the stages had settled::
+
+    -1601.8   2335.1  broadcast.quarter_sc[121]_reg/QN -> tiles[15].row_tile/sc_data[1]
+    -1499.0   2318.9  input_memory.chunk_memory.read_data[56]_reg/QN -> broadcast.root_data[56]_reg/D
+
+The quarter bank register for T12 to T15 stood at x = 37 um, the broadcast
+root at x = 419 um instead of about 700 um, and the centre merge at x =
+1,385 um. The exclusive fences of the earlier run had failed legalization,
+and so did inclusive ones (DPL-0036 on 482 cells after repair).
+
+Trial with the fences held for global placement only (``ea64fb3``, separate
+build, tile views of the re-run): placed WNS -1,227.3 ps, TNS -187.5 ns,
+hold +12.7 ps, 43,837 cells. The worst path is now the chunk read register
+to the root::
+
+    -1227.3   2062.6  input_memory.chunk_memory.read_data[49]_reg/QN -> broadcast.root_data[49]_reg/D
+
+Its report shows eight long-wire buffer stages of 91 to 312 ps each, about
+1.6 ns together, around one AND4 of the root's selection: far more than the
+plan's 0.8 ps/um for repeated wire on M4 to M6 over some 700 um. The estimate
+uses the platform's signal wire values; whether global routing's layers
+bring this down was not yet measured.

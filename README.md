@@ -13,28 +13,29 @@ eight 256 x 128 SRAMs.
 ![Placed tile](runs/cae_tile_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
-mutant checks at the top. The tile has been taken to GDS and meets setup and
-hold at sign-off timing (+26.8 ps and +5.8 ps). An earlier top RTL was placed against a placed-tile
-abstract with large setup and hold failures, and the top flow of the current
-commit stops in detailed placement. Each figure below names its record in
-`runs/`, which gives the commit of the RTL and flow that made it.
+mutant checks at both levels. The routed tile passed every check of its full
+sign-off run except the fast corner's slew on one net, for which an ECO stage
+now exists but has not yet been signed off. The top has been placed and its
+clock tree built; its setup misses by about 1.6 ns on the network hops, and it
+has not been routed. Each figure below names its record in `runs/`, which
+gives the commit of the RTL and flow that made it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +26.8 ps at sign-off; top: -1,627 ps at placement (estimate) | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +5.8 ps at sign-off; top: clock tree not completed | same |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow d21394f); top: -1,602 ps placed (fbd7204), -1,680 ps after the tree, -1,227 ps placed with fenced global placement (trial, ea64fb3) | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +7.3 ps at sign-off; top: -399.5 ps after the tree's hold repair (679db65) | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
-| Tile cells (planned size) | 56,000 | 37,978 after scan, 38,806 routed | runs/first_synthesis.rst |
-| Top's own cells (planned size) | 32,000 | 31,797 after synthesis, 43,847 placed | runs/first_synthesis.rst |
-| SLVT share | 28% | tile: 0%; top: 13.4% placed | runs/tile_place_route.rst |
-| Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.2% routed | runs/tile_place_route.rst |
+| Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,108 routed | runs/tile_place_route.rst |
+| Top's own cells (planned size) | 32,000 | 31,828 after scan, 44,126 placed, 61,423 after the tree | runs/top_place.rst |
+| SLVT share | 28% | tile: 0.0%; top: 8.4% after the tree | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.05 um | runs/top_place.rst |
-| Static IR drop | 1% tile, 2% top | not run | |
-| Sign-off, every level | SIGNOFF PASS | top: function checks pass; tile: timing group OPEN (port buffers only) | runs/tile_place_route.rst |
+| Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: every check passed but electrical (FF slew, one net) and the run record; top: function checks pass, layout not routed | runs/tile_place_route.rst |
 
 Drain latency measured by the testbench, from the accepting edge to the beat
 on `m_res_data` (`scripts/drain_table.sh`):
@@ -43,34 +44,46 @@ on `m_res_data` (`scripts/drain_table.sh`):
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
 
-Worst slack of the register file's ports in the routed tile, run with the
-20 ps setup margin (`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
+Worst slack of the register file's ports in the routed tile of the full
+sign-off run (`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
 
 | Port | Setup (ps) | Hold (ps) |
 |---|---|---|
-| read 0 | 206.2 | 64.5 |
-| read 1 | 239.8 | 84.0 |
-| read 2 | 26.8 | 97.4 |
-| write 0 | 319.2 | 68.1 |
-| write 1 | 393.8 | 49.8 |
+| read 0 | 206.9 | 63.7 |
+| read 1 | 244.4 | 83.9 |
+| read 2 | 23.9 | 99.9 |
+| write 0 | 310.1 | 69.1 |
+| write 1 | 393.5 | 53.0 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the bit-exact reference model and its cases, the RTL of both levels,
-the self-checking testbench (nine runs, all passing), line and branch coverage
-(99.8% and 99.6%) and the mutant bars (27 of 30 and 18 of 20) at the top.
+the self-checking testbench (nine runs, all passing), coverage (top 99.8% of
+lines and 99.6% of branches, tile 100% and 100%) and the mutant bars (top 27 of
+30 and 18 of 20, tile 90% and 95%). At the tile: gate simulation, equivalence,
+structure, crossings, placement, grid, routing, antenna, power (16.1 mW on the
+workload), IR drop (0.14%), DRC, LVS and setup and hold in every mode and
+corner all pass in the full sign-off run.
 
 Open, each listed in `signoff/pending`:
 
-- the tile's port buffers, added to placement after its last routed run;
-- every other check of the tile's full sign-off run, which was not made;
-- the top's detailed placement, which fails on 186 repair buffers around the
-  fences of the network registers (DPL-0036);
-- the top's timing: the one-cycle core reset across the die, the 750 um hop
-  from the west SRAMs to the root and the top's clock gates on the macro tree;
-  then its clock tree, routing, power grid analysis and sign-off;
-- the top's scan step, which leaves 32 inner nets named like `scan_out` ports;
+- the tile's slew at FF on one softmax net (325 ps against 320 ps): the ECO
+  stage that repairs it on the routed database has run, and the tile's views
+  and sign-off have not been redone after it;
+- the top's setup: the network stages were placed far from their hops (the
+  quarter bank for T12 to T15 at the west end); fencing them for global
+  placement only brought the placed WNS from -1,602 to -1,227 ps in a trial,
+  and the chunk read register to the broadcast root, about 700 um, is now the
+  worst path;
+- the top's hold after the tree (-399.5 ps left after 15,257 hold buffers):
+  the clock's insertion of about 1 ns, set by the latest gated branch, leaves
+  neighbouring branches some 50 ps of derate apart;
+- the top's global routing, which first stopped in pin access on pins near
+  the tiles' corners (the grid now keeps its straps 2.16 um from the tiles);
+  then its detailed routing, GDS and full sign-off run;
+- the top's own cell count: 61,423 after the tree against the ceiling of
+  32,000;
 - flat timing across both levels, which needs the top's final views.
 
 RTL freeze has not been declared.
@@ -90,6 +103,7 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make tile` | the tile from RTL to GDS and its views |
 | `make tile-abstract` then `make top-place TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top placed against the placed tile |
 | `make signoff` | both levels to GDS, `signoff run` and the own checks |
+| `make power-sources` | regenerates the top's supply feed points for sign-off from its power grid |
 | `make ci` | the test command that CI runs |
 
 `bash .ci/run` installs what CI needs and runs `make ci`.
