@@ -98,3 +98,13 @@ record of each run that decided something is in this folder.
      - not run
      - not run
      - 8,672
+   * - tile_place_route (ECO, SIGNOFF PASS)
+     - tile
+     - 1399c7f, flow 587f3c1
+     - GDS, views, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +7.6
+     - 0
+     - 0 (DRC deck and router)
+     - 5,433

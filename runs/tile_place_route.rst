@@ -222,3 +222,30 @@ and 6 SLVT cells (0.0%); register file ports:
    * - write 1
      - 393.5
      - 53.0
+
+Electrical ECO and the passing sign-off run
+-------------------------------------------
+
+``make tile`` with the flow of ``587f3c1``: the ECO stage between routing
+and finish (``build/cae_tile/logs/5_2_eco.log``)::
+
+    eco: before repair, 21 slew or capacitance violations (reports/eco_before.rpt)
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    eco: 20 nets to route again
+    eco: after repair, 0 slew or capacitance violations (reports/eco_after.rpt)
+
+The detailed router redid its passes over the whole tile (about 35 minutes
+at 6 threads) and ended with no violation. After finish: 39,109 cells,
+setup WNS +23.9 ps and hold +7.0 ps in the flow's report.
+
+Then ``signoff run signoff/cae_tile.toml --record``, every check::
+
+    SIGNOFF PASS cae_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+    setup_slack_ns=0.023884 hold_slack_ns=0.007597 clock_skew_ns=0.0188
+    power_mw=16.07 ir_drop_pct=0.142 drc_violations=0 router_violations=0
+    placed_cells=39116 cell_area_um2=5433.3 utilisation_pct=53.9
+    lines_percent=100 branches_percent=100 mutants_percent=90 control_mutants_percent=95
+
+Its figures are recorded in ``runs/signoff.csv``.

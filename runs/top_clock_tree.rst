@@ -96,3 +96,8 @@ Open: the insertion of about 1 ns is set by the latest gated branch, and the
 delay buffers at every tap make the branches diverge early. Hanging the
 command queue's gates earlier and putting the common delay ahead of the first
 split would shorten both.
+
+A variant that moved the gates and tiles twice, up to 400 um, counting
+1 ps/um of wire, was tried on the fenced trial placement and not kept: the
+long wires loaded the trunk's upper nodes, the west taps slowed to 1,083 and
+1,113 ps, and the branches ended at 1,111 to 1,136 ps, later than before.

@@ -12,30 +12,29 @@ eight 256 x 128 SRAMs.
 
 ![Placed tile](runs/cae_tile_placed.png)
 
-The design is **not signed off**. The RTL passes its testbench, coverage and
-mutant checks at both levels. The routed tile passed every check of its full
-sign-off run except the fast corner's slew on one net, for which an ECO stage
-now exists but has not yet been signed off. The top has been placed and its
-clock tree built; its setup misses by about 1.6 ns on the network hops, and it
-has not been routed. Each figure below names its record in `runs/`, which
+The design is **not signed off** as a whole. The tile (`cae_tile`) is: its
+full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
+The RTL passes its testbench, coverage and mutant checks at both levels. The
+top has been placed and its clock tree built; its setup misses by 1.2 to
+1.7 ns on the network hops, and it has not been routed. Each figure below names its record in `runs/`, which
 gives the commit of the RTL and flow that made it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow d21394f); top: -1,602 ps placed (fbd7204), -1,680 ps after the tree, -1,227 ps placed with fenced global placement (trial, ea64fb3) | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +7.3 ps at sign-off; top: -399.5 ps after the tree's hold repair (679db65) | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -1,602 ps placed (fbd7204), -1,680 ps after the tree, -1,227 ps placed with fenced global placement (trial, ea64fb3) | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -399.5 ps after the tree's hold repair (679db65) | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
-| Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,108 routed | runs/tile_place_route.rst |
+| Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
 | Top's own cells (planned size) | 32,000 | 31,828 after scan, 44,126 placed, 61,423 after the tree | runs/top_place.rst |
 | SLVT share | 28% | tile: 0.0%; top: 8.4% after the tree | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.05 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: every check passed but electrical (FF slew, one net) and the run record; top: function checks pass, layout not routed | runs/tile_place_route.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top: function checks pass, layout not routed | runs/tile_place_route.rst |
 
 Drain latency measured by the testbench, from the accepting edge to the beat
 on `m_res_data` (`scripts/drain_table.sh`):
@@ -44,8 +43,9 @@ on `m_res_data` (`scripts/drain_table.sh`):
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
 
-Worst slack of the register file's ports in the routed tile of the full
-sign-off run (`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
+Worst slack of the register file's ports in the routed tile of the flow of
+`d21394f`, before the electrical ECO, which rerouted one softmax net
+(`scripts/regfile_slack.tcl`, setup at SS, hold at FF):
 
 | Port | Setup (ps) | Hold (ps) |
 |---|---|---|
@@ -61,16 +61,14 @@ Closed: the specification, interface, integration notes and review table
 (`doc/`), the bit-exact reference model and its cases, the RTL of both levels,
 the self-checking testbench (nine runs, all passing), coverage (top 99.8% of
 lines and 99.6% of branches, tile 100% and 100%) and the mutant bars (top 27 of
-30 and 18 of 20, tile 90% and 95%). At the tile: gate simulation, equivalence,
-structure, crossings, placement, grid, routing, antenna, power (16.1 mW on the
-workload), IR drop (0.14%), DRC, LVS and setup and hold in every mode and
-corner all pass in the full sign-off run.
+30 and 18 of 20, tile 90% and 95%). The tile as a whole: its full sign-off
+run passes every check (gate simulation, equivalence, structure, crossings,
+placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
+LVS, setup and hold in every mode and corner), with its figures recorded in
+`runs/signoff.csv`.
 
 Open, each listed in `signoff/pending`:
 
-- the tile's slew at FF on one softmax net (325 ps against 320 ps): the ECO
-  stage that repairs it on the routed database has run, and the tile's views
-  and sign-off have not been redone after it;
 - the top's setup: the network stages were placed far from their hops (the
   quarter bank for T12 to T15 at the west end); fencing them for global
   placement only brought the placed WNS from -1,602 to -1,227 ps in a trial,
