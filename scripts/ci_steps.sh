@@ -36,7 +36,7 @@ function_checks() {
     step top-function verdict run signoff/cae_top.toml -j 8 \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
     step tile-function verdict run signoff/cae_tile.toml -j 8 \
-        --only lock,design --out build/signoff/ci_tile_function
+        --only lock,design,bench,coverage --out build/signoff/ci_tile_function
 }
 
 # Flow through global placement, with its own checks

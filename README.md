@@ -84,7 +84,18 @@ Open, each listed in `signoff/pending`:
   32,000;
 - flat timing across both levels, which needs the top's final views.
 
-RTL freeze has not been declared.
+## RTL freeze
+
+RTL freeze is declared with the RTL of commit `000fcd2`, which every run
+above used (the tile's RTL is unchanged since `1399c7f`). From here on an RTL
+change needs a reason from a report, a review finding or a failing test, named
+in its commit. Coverage runs in CI at both levels. Measured at freeze:
+
+| Level | Die | Cell area | Utilization |
+|---|---|---|---|
+| Tile | 72.9 x 145.8 um (10,629 um2) | 5,433 um2 routed | 53.9% of its 10,161 um2 core |
+| Top | 1,505.1 x 197.9 um (297,867 um2) | own cells 8,672 um2 placed, 9,899 um2 after the tree; 16 tiles 170,061 um2; 8 SRAMs 11,236 um2 | own cells after the tree 3.4% of the 293,397 um2 core; 65.2% with the tiles and SRAMs |
+
 
 ## Using the repository
 
