@@ -151,8 +151,12 @@ set_output_delay {*}$axi_clock -max $axi_budget [get_ports {scan_out[35]}]
 # a zero delay and a bound of one axi_clk period from the port to every
 # endpoint, outputs included, because rst_n also clears the AXI4-Lite readies
 # through a synchronizer on axi_clk.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
+# The delay counts from the clock's edge at its port, not from the mean
+# arrival at the registers, because an asynchronous assertion has no
+# relation to the tree; with about 900 ps of insertion at the top the mean
+# arrival would have left the assertion paths only a tenth of the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay $axi_period -ignore_clock_latency -from $resets
 # The reset ports have no hold requirement, for the same reason.
 set_false_path -hold -from $resets

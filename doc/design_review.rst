@@ -103,7 +103,8 @@ folder and the README, or says that the run has not been made.
      - One row of 16 tiles in R0 with 8 um channels and the spine along
        their south edges.
      - channel-width check on the placed top
-     - 8.05 um in the placed top
+     - 8.32 um in the placed top (8.05 um before the tiles were put on the
+       track grid)
    * - DR-11
      - The spine section near the collection merge held 1,724 wires against
        1,760 tracks.

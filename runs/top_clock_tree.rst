@@ -101,3 +101,28 @@ A variant that moved the gates and tiles twice, up to 400 um, counting
 1 ps/um of wire, was tried on the fenced trial placement and not kept: the
 long wires loaded the trunk's upper nodes, the west taps slowed to 1,083 and
 1,113 ps, and the branches ended at 1,111 to 1,136 ps, later than before.
+
+Tree on the fenced placement
+----------------------------
+
+The same tree stage (flow of ``679db65``) on the placement of ``60e8657``,
+whose stages were fenced for global placement, with the views of the
+signed-off tile (``build/cae_top/logs/4_cts.log``)::
+
+    cts: 71 branches from 211.4 to 870.9 ps before balancing
+    cts:   clk_trunk_68_out                                   661.3 ps
+    cts:   chunk_load.transposer.array_clk                    870.9 ps
+    cts: round 1 inserted 210 delay buffers, branches from 739.4 to 885.4 ps
+    cts: round 2 inserted 65 delay buffers, branches from 850.9 to 902.0 ps
+    cts: round 3 inserted 9 delay buffers, branches from 861.3 to 902.0 ps
+    report: setup WNS -1298.0 ps, TNS -241129.9 ps
+    report: hold WNS -104.0 ps
+    [INFO RSZ-0046] Found 4005 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10038 hold buffers.
+    report: cells 55710, area 9770.8 um2, utilization 3.3% of 293397.1 um2
+    report: hold WNS 8.1 ps
+
+Here the latest branches were the transposer's gated array and the result
+FIFO's entries (about 870 ps), so the target fell by some 100 ps, the delay
+buffers from 570 to 284, the hold endpoints from 6,990 to 4,005, and hold
+repair closed (+8.1 ps) with 10,038 buffers instead of failing at 15,257.

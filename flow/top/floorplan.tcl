@@ -59,17 +59,25 @@ if {[dict size $srams] != 8} {
 }
 
 # Plan the row
-# Tiles stand 8 um apart on the site grid. A facing pair of SRAMs shares a
-# 12.96 um channel for its wrapper registers and hold buffers, and the backs
-# of neighbouring pairs are two halos apart so that no row is left between.
+# Tiles stand about 8 um apart. Every tile's origin lies on a grid of
+# 0.432 um, a multiple of both the site width and the 0.048 um pitch of the
+# M4 and M5 tracks, so that each tile's pins fall on the top's tracks as on
+# its own. On a pitch of 80.946 um seven tiles had bc_data[0] off the tracks
+# and the router found no access to it (DRT-0073). A facing pair of SRAMs
+# shares a 12.96 um channel for its wrapper registers and hold buffers, and
+# the backs of neighbouring pairs are two halos apart so that no row is left
+# between.
 set halo 2.16
-set tile_pitch [snap [expr {$tile_width + 8.0}] $site_width]
+set tile_grid 0.432
+set track_pitch 0.048
+set tile_pitch [snap [expr {$tile_width + 8.0}] $tile_grid]
 set channel [expr {$tile_pitch - $tile_width}]
 set pair_channel 12.96
 set pair_width [expr {2 * $sram_width + $pair_channel}]
 set pair_gap [expr {2 * $halo}]
 set end_gap 10.8
-set west_width [snap [expr {$pair_width + $end_gap}] $site_width]
+set margin_x [expr {20 * $site_width}]
+set west_width [expr {[snap [expr {$margin_x + $pair_width + $end_gap}] $tile_grid] - $margin_x}]
 set row_width [expr {15 * $tile_pitch + $tile_width}]
 set east_width [expr {$end_gap + 3 * $pair_width + 2 * $pair_gap}]
 set spine_height [snap 45.0 $row_height]
@@ -79,7 +87,6 @@ set spine_height [snap 45.0 $row_height]
 set north_strip [expr {$halo + 8 * $row_height}]
 
 # Die and core
-set margin_x [expr {20 * $site_width}]
 set margin_y [expr {5 * $row_height}]
 set core_width [snap [expr {$west_width + $row_width + $east_width}] $site_width]
 set core_height [snap [expr {$spine_height + $tile_height + $north_strip}] $row_height]
@@ -94,12 +101,14 @@ puts [format "floorplan: die %.3f x %.3f um, tile channel %.3f um, spine %.2f um
 
 # Place the tiles
 # T0 to T15 run west to east in R0, south edges on the spine.
+# The tiles' south edge is raised from the row boundary to the next track.
 set row_x [expr {$margin_x + $west_width}]
 set row_y [expr {$margin_y + $spine_height}]
+set tile_y [snap $row_y $track_pitch]
 for {set number 0} {$number < 16} {incr number} {
     set inst [lindex $tiles $number]
     place_macro -macro_name [$inst getName] -orientation R0 -exact \
-        -location [list [expr {$row_x + $number * $tile_pitch}] $row_y]
+        -location [list [expr {$row_x + $number * $tile_pitch}] $tile_y]
 }
 
 # Place the SRAM pairs

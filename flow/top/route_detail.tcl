@@ -5,6 +5,10 @@ source [file dirname [info script]]/open.tcl
 set ::clock_tree_built 1
 open_top_stage 5_1_global_route {SS FF}
 
+# Detailed routing is most of the run and nothing else runs beside it, so
+# it takes twelve threads.
+set_thread_count 12
+
 # Route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $top_layer \
