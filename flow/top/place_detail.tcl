@@ -12,14 +12,18 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Legalize
-detailed_placement
+# With the tiles raised to the track grid the north strip has one row less,
+# and at the default reach ten AXI4-Lite registers found no place beside
+# their pins (DPL-0036), so placement uses the wider reach of the later
+# stages.
+detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
 check_placement -verbose
 
 # Repair setup against the ideal clocks
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 estimate_parasitics -placement
