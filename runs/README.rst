@@ -108,3 +108,23 @@ record of each run that decided something is in this folder.
      - 0
      - 0 (DRC deck and router)
      - 5,433
+   * - top_place (fenced), top_clock_tree
+     - top
+     - 000fcd2, flow 60e8657 and 679db65
+     - clock tree; global routing stopped (DRT-0073)
+     - -1,298 (after tree)
+     - -244.9
+     - +8.1
+     - not run
+     - not run
+     - 9,771
+   * - top_place (track grid)
+     - top
+     - 000fcd2, flow 0d3fbe2
+     - placement
+     - -1,257
+     - -182.1
+     - +12.4 (ideal clocks)
+     - not run
+     - not run
+     - 8,639

@@ -125,3 +125,44 @@ Its report shows eight long-wire buffer stages of 91 to 312 ps each, about
 plan's 0.8 ps/um for repeated wire on M4 to M6 over some 700 um. The estimate
 uses the platform's signal wire values; whether global routing's layers
 bring this down was not yet measured.
+
+Run with the fenced global placement
+------------------------------------
+
+Flow of ``60e8657`` (stages fenced for global placement only, straps kept
+2.16 um from the tiles), RTL ``000fcd2``: placed WNS -1,227.3 ps, TNS
+-187.5 ns, the same as the trial. The tree (``679db65``, tile views of the
+signed-off tile) closed hold with 10,038 buffers (runs/top_clock_tree.rst).
+Global routing then stopped in pin access again, on the same eight pins:
+the halo was not the cause. On a copy of that database, moving every tile
+onto the M5 track grid of T0 (by 6 to 42 nm) removed every error on
+``bc_data[0]``; ``chain_in_data[0]`` of T0, an M4 pin half a track off,
+remained::
+
+    [ERROR DRT-0073] No access point for tiles\[0\].row_tile/chain_in_data[0] (cae_tile).
+
+The tile pitch was 80.946 um, so each tile stood 0.375 of an M5 track
+further off than its western neighbour, and T0's M4 pins sat half a track
+off the top's M4 grid.
+
+Run on the track grid
+---------------------
+
+Flow of ``73a23e0`` and ``0d3fbe2``: tile origins on a 0.432 um grid (pitch
+81.216 um, channels 8.316 um, the row raised 0.024 um), die 1,509.2 um by
+197.9 um. Placement first failed legalization on ten AXI4-Lite registers in
+the north strip, which the raised row leaves a row shorter (DPL-0036 at the
+default reach), and passed with the wider reach::
+
+    stage 3_place
+    cells 43778, area 8639.1 um2, utilization 2.9% of 294187.7 um2
+    setup WNS -1257.1 ps, TNS -182123.2 ps
+    hold WNS 12.4 ps
+    -1078.1   1910.2  input_memory.chunk_memory.read_data[61]_reg/QN -> broadcast.root_data[61]_reg/D
+
+A pin access pass over this floorplan's power grid database reported its
+first 3,315 pins complete (DRT-0078) with no error and was stopped after 15
+minutes, before it had finished. ``runs/cae_top_placed.png`` shows this placement. The
+script of the placement stage was edited while it ran, so the stage saved
+its database and then stopped on a mangled line; the database was used as
+saved.

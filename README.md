@@ -15,24 +15,27 @@ eight 256 x 128 SRAMs.
 The design is **not signed off** as a whole. The tile (`cae_tile`) is: its
 full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
 The RTL passes its testbench, coverage and mutant checks at both levels. The
-top has been placed and its clock tree built; its setup misses by 1.2 to
-1.7 ns on the network hops, and it has not been routed. Each figure below names its record in `runs/`, which
-gives the commit of the RTL and flow that made it.
+top is placed (setup -1,257 ps on the network hops) and its clock tree was
+built on the previous floorplan with hold closed; it has not been routed.
+Each figure below names its record in `runs/`, which gives the commit of the
+RTL and flow that made it.
+
+![Placed top](runs/cae_top_placed.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -1,602 ps placed (fbd7204), -1,680 ps after the tree, -1,227 ps placed with fenced global placement (trial, ea64fb3) | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -399.5 ps after the tree's hold repair (679db65) | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -1,257 ps placed on the track grid (0d3fbe2); earlier -1,602 ps placed without fences (fbd7204), -1,298 ps after the tree on the fenced placement (679db65) | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: +8.1 ps after the tree on the fenced placement (679db65), placement estimate | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 | 31,828 after scan, 44,126 placed, 61,423 after the tree | runs/top_place.rst |
-| SLVT share | 28% | tile: 0.0%; top: 8.4% after the tree | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| Top's own cells (planned size) | 32,000 | 31,828 after scan, 43,778 placed, 55,710 after the tree (fenced placement) | runs/top_place.rst |
+| SLVT share | 28% | tile: 0.0%; top: 11.7% placed | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
-| Channels between tiles | 10 um | 8.05 um | runs/top_place.rst |
+| Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
 | Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top: function checks pass, layout not routed | runs/tile_place_route.rst |
 
@@ -69,22 +72,24 @@ LVS, setup and hold in every mode and corner), with its figures recorded in
 
 Open, each listed in `signoff/pending`:
 
-- the top's setup: the network stages were placed far from their hops (the
-  quarter bank for T12 to T15 at the west end); fencing them for global
-  placement only brought the placed WNS from -1,602 to -1,227 ps in a trial,
-  and the chunk read register to the broadcast root, about 700 um, is now the
-  worst path;
-- the top's hold after the tree (-399.5 ps left after 15,257 hold buffers):
-  the clock's insertion of about 1 ns, set by the latest gated branch, leaves
-  neighbouring branches some 50 ps of derate apart;
-- the top's global routing, which first stopped in pin access on pins near
-  the tiles' corners (the grid now keeps its straps 2.16 um from the tiles);
-  then its detailed routing, GDS and full sign-off run;
-- the top's own cell count: 61,423 after the tree against the ceiling of
+- the top's setup: fencing the network stages for global placement brought
+  the placed WNS from -1,602 to -1,257 ps; the worst path is now the chunk
+  read register to the broadcast root, about 700 um, with some 1.6 ns in the
+  placement estimate's long-wire buffers;
+- the top's clock: about 900 ps of insertion on the own trunk, set by the
+  latest gated branches, with some 50 ps of derate between neighbouring
+  branches that hold repair pays for in buffers (10,038 on the fenced
+  placement);
+- the top's routing: global routing stopped in pin access on pins that the
+  old tile pitch left off the top's tracks; the tiles now stand on the track
+  grid, and the tree, routing, GDS and the top's full sign-off run are still
+  to run on that floorplan;
+- the top's own cell count: 55,710 after the tree against the ceiling of
   32,000;
-- flat timing across both levels, which needs the top's final views.
+- flat timing across both levels and the top's scan shift, which need the
+  top's final netlist.
 
-## RTL freeze
+RTL freeze
 
 RTL freeze is declared with the RTL of commit `000fcd2`, which every run
 above used (the tile's RTL is unchanged since `1399c7f`). From here on an RTL
@@ -94,7 +99,7 @@ in its commit. Coverage runs in CI at both levels. Measured at freeze:
 | Level | Die | Cell area | Utilization |
 |---|---|---|---|
 | Tile | 72.9 x 145.8 um (10,629 um2) | 5,433 um2 routed | 53.9% of its 10,161 um2 core |
-| Top | 1,505.1 x 197.9 um (297,867 um2) | own cells 8,672 um2 placed, 9,899 um2 after the tree; 16 tiles 170,061 um2; 8 SRAMs 11,236 um2 | own cells after the tree 3.4% of the 293,397 um2 core; 65.2% with the tiles and SRAMs |
+| Top | 1,509.2 x 197.9 um (298,684 um2) | own cells 8,639 um2 placed; 16 tiles 170,061 um2; 8 SRAMs 11,236 um2 | own cells 2.9% of the 294,188 um2 core; 64.6% with the tiles and SRAMs |
 
 
 ## Using the repository
