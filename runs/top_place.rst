@@ -166,3 +166,22 @@ minutes, before it had finished. ``runs/cae_top_placed.png`` shows this placemen
 script of the placement stage was edited while it ran, so the stage saved
 its database and then stopped on a mangled line; the database was used as
 saved.
+
+Tree and scan shift on the track grid
+-------------------------------------
+
+The tree stage of ``679db65`` on this placement, with the signed-off tile's
+views: 71 branches from 850.3 to 890.9 ps after balancing, setup WNS
+-1,318.9 ps before and after hold repair, hold WNS -114.5 ps on 3,844
+endpoints before repair and +9.8 ps after 10,069 hold buffers; 55,663 cells,
+9,742 um2, SLVT 9.2%.
+
+``scripts/scan_shift.sh cae_top build/cae_top/4_cts.odb`` traced 36 chains
+with 87,745 scan flops (each tile's two chains of 2,399 flops, and the top's
+four of 3,592, 3,593, 3,593 and 199) and shifted a walking one and a random
+pattern through each::
+
+    scan_shift: 72 chain checks passed, 0 failed, 72 expected
+    scan_shift: PASS cae_top, 36 chains
+
+No inner net keeps a ``scan_out`` port's name any longer.
