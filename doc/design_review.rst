@@ -112,8 +112,10 @@ folder and the README, or says that the run has not been made.
      - Quarter merges and a centre merge, ring selection at the east end,
        single row.
      - global route of the top, overflow in the spine
-     - not measured: the top's global routing stopped in pin access
-       (DRT-0073) near the tiles' corners; the grid was changed after
+     - open: on the track-grid floorplan the top's global routing passed
+       pin access and still had overflow after 28 extra iterations (about an
+       hour); its size and place were not reported before the run was
+       stopped
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.

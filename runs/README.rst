@@ -128,3 +128,13 @@ record of each run that decided something is in this folder.
      - not run
      - not run
      - 8,639
+   * - top_place (track grid, tree, global routing)
+     - top
+     - 000fcd2, flow 0d3fbe2 and 679db65
+     - clock tree; global routing stopped unconverged
+     - -1,319 (after tree)
+     - -216.8
+     - +9.8
+     - overflow after 28 extra iterations, not reported
+     - not run
+     - 9,742

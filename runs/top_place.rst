@@ -185,3 +185,23 @@ pattern through each::
     scan_shift: PASS cae_top, 36 chains
 
 No inner net keeps a ``scan_out`` port's name any longer.
+
+Global routing on the track grid
+--------------------------------
+
+The global routing stage of ``679db65`` on the tree above, 4 threads. Pin
+access now passed every pin (``Complete 35314 groups``, no DRT-0073). The
+router's first pass left overflow, and it went on into its extra iterations
+to remove it::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 28/50
+
+The iterations took one to three minutes each; after about an hour, at the
+28th, the run was still going when this record was written, and the
+session's end stopped it. Horizontal routing at the top exists only in the
+spine and the north strip, since the tiles block M1 to M6 and M7 runs
+north-south, so the spine's M2, M4 and M6 carry every east-west net of the
+networks, the rings' write-back and the scan chains, beside some 21,000
+repair and hold buffers. The overflow's size and place were not reported
+before the stop.

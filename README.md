@@ -15,8 +15,9 @@ eight 256 x 128 SRAMs.
 The design is **not signed off** as a whole. The tile (`cae_tile`) is: its
 full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
 The RTL passes its testbench, coverage and mutant checks at both levels. The
-top is placed (setup -1,257 ps on the network hops) and its clock tree was
-built on the previous floorplan with hold closed; it has not been routed.
+top is placed (setup -1,257 ps on the network hops) and its clock tree built
+with hold closed (+9.8 ps); its global routing passed pin access but had not
+removed its overflow after an hour, and the top has not been routed.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
@@ -27,12 +28,12 @@ RTL and flow that made it.
 | Target | Limit | Measured | Record |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -1,257 ps placed on the track grid (0d3fbe2); earlier -1,602 ps placed without fences (fbd7204), -1,298 ps after the tree on the fenced placement (679db65) | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: +8.1 ps after the tree on the fenced placement (679db65), placement estimate | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: +9.8 ps after the tree on the track grid (679db65), placement estimate | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 | 31,828 after scan, 43,778 placed, 55,710 after the tree (fenced placement) | runs/top_place.rst |
+| Top's own cells (planned size) | 32,000 | 31,828 after scan, 43,778 placed, 55,663 after the tree | runs/top_place.rst |
 | SLVT share | 28% | tile: 0.0%; top: 11.7% placed | runs/tile_place_route.rst, runs/top_clock_tree.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
@@ -78,16 +79,16 @@ Open, each listed in `signoff/pending`:
   placement estimate's long-wire buffers;
 - the top's clock: about 900 ps of insertion on the own trunk, set by the
   latest gated branches, with some 50 ps of derate between neighbouring
-  branches that hold repair pays for in buffers (10,038 on the fenced
-  placement);
-- the top's routing: global routing stopped in pin access on pins that the
-  old tile pitch left off the top's tracks; the tiles now stand on the track
-  grid, and the tree, routing, GDS and the top's full sign-off run are still
-  to run on that floorplan;
-- the top's own cell count: 55,710 after the tree against the ceiling of
+  branches that hold repair pays for in buffers (10,069 on the track grid);
+- the top's routing: with the tiles on the track grid, pin access passes,
+  but global routing still had overflow after 28 extra iterations (about an
+  hour) when the session's runs stopped; the spine alone carries the top's
+  east-west wiring. Detailed routing, GDS and the top's full sign-off run
+  have not run;
+- the top's own cell count: 55,663 after the tree against the ceiling of
   32,000;
-- flat timing across both levels and the top's scan shift, which need the
-  top's final netlist.
+- flat timing across both levels, which needs the top's final netlist and
+  parasitics (the top's 36 scan chains shift on its database after the tree).
 
 RTL freeze
 
