@@ -197,9 +197,9 @@ to remove it::
     [INFO GRT-0101] Running extra iterations to remove overflow.
     [INFO GRT-0102] Start extra iteration 28/50
 
-The iterations took one to three minutes each; after about an hour, at the
-28th, the run was still going when this record was written, and the
-session's end stopped it. Horizontal routing at the top exists only in the
+The iterations took one to three minutes each, slowing as they went; after
+about an hour, at the 28th, the run was stopped, since the remaining 22
+could not end within the session. Horizontal routing at the top exists only in the
 spine and the north strip, since the tiles block M1 to M6 and M7 runs
 north-south, so the spine's M2, M4 and M6 carry every east-west net of the
 networks, the rings' write-back and the scan chains, beside some 21,000
