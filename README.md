@@ -34,7 +34,7 @@ RTL and flow that made it.
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
 | Top's own cells (planned size) | 32,000 | 31,828 after scan, 43,778 placed, 55,663 after the tree | runs/top_place.rst |
-| SLVT share | 28% | tile: 0.0%; top: 11.7% placed | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| SLVT share | 28% | tile: 0.0%; top: 11.7% placed, 9.2% after the tree | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
@@ -82,7 +82,7 @@ Open, each listed in `signoff/pending`:
   branches that hold repair pays for in buffers (10,069 on the track grid);
 - the top's routing: with the tiles on the track grid, pin access passes,
   but global routing still had overflow after 28 extra iterations (about an
-  hour) when the session's runs stopped; the spine alone carries the top's
+  hour) when it was stopped; the spine alone carries the top's
   east-west wiring. Detailed routing, GDS and the top's full sign-off run
   have not run;
 - the top's own cell count: 55,663 after the tree against the ceiling of
@@ -90,7 +90,7 @@ Open, each listed in `signoff/pending`:
 - flat timing across both levels, which needs the top's final netlist and
   parasitics (the top's 36 scan chains shift on its database after the tree).
 
-RTL freeze
+## RTL freeze
 
 RTL freeze is declared with the RTL of commit `000fcd2`, which every run
 above used (the tile's RTL is unchanged since `1399c7f`). From here on an RTL
