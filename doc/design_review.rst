@@ -112,10 +112,11 @@ folder and the README, or says that the run has not been made.
      - Quarter merges and a centre merge, ring selection at the east end,
        single row.
      - global route of the top, overflow in the spine
-     - open: on the track-grid floorplan the top's global routing passed
-       pin access and still had overflow after 28 extra iterations (about an
-       hour); its size and place were not reported before the run was
-       stopped
+     - the spine did not overflow; a short global routing of the top on the
+       track grid left 25,150 overflow, all between x = 600 and 800 um
+       and above y = 120 um, around the channel between T7 and T8 where the
+       AXI4-Lite pins and registers stand; the flow's full run did not
+       converge in 28 extra iterations
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.

@@ -135,6 +135,6 @@ record of each run that decided something is in this folder.
      - -1,319 (after tree)
      - -216.8
      - +9.8
-     - overflow after 28 extra iterations, not reported
+     - 25,150 after 5 extra iterations (probe), around the T7 to T8 channel
      - not run
      - 9,742

@@ -205,3 +205,26 @@ north-south, so the spine's M2, M4 and M6 carry every east-west net of the
 networks, the rings' write-back and the scan chains, beside some 21,000
 repair and hold buffers. The overflow's size and place were not reported
 before the stop.
+
+A shorter global routing of the same database (a probe script outside the
+flow: SS only, 8 threads, five extra iterations, congestion allowed, no
+repair) finished in 9 minutes and reported where the overflow lies::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3351104       1287291           38.41%             9 /  1 / 15869
+    M3             4099588        734768           17.92%             1 /  6 / 3969
+    M4             3159370       1019359           32.26%             5 /  1 / 4773
+    M5             3122496        263987            8.45%             1 /  3 / 162
+    M6             2151817        529864           24.62%             3 /  0 / 330
+    M7             2077543         12031            0.58%             0 /  1 / 47
+    Total         17961918       3847300           21.42%            19 / 12 / 25150
+
+All 10,820 congested cells of its report lie between x = 600 and 800 um and
+y = 120 and 200 um: around the channel between T7 and T8 and the north strip
+above it, where the AXI4-Lite pins enter and where legalization put the
+AXI4-Lite registers. Much of it is horizontal demand over T7 and T8, where
+the tiles leave no horizontal capacity below M7. The spine itself did not
+overflow. The fix to try next is to hold the AXI4-Lite registers and the
+logic they feed in the spine, leaving only the port buffers in the north
+strip, so that the AXI4-Lite bus crosses the channel on vertical layers
+alone.

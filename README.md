@@ -82,9 +82,10 @@ Open, each listed in `signoff/pending`:
   branches that hold repair pays for in buffers (10,069 on the track grid);
 - the top's routing: with the tiles on the track grid, pin access passes,
   but global routing still had overflow after 28 extra iterations (about an
-  hour) when it was stopped; the spine alone carries the top's
-  east-west wiring. Detailed routing, GDS and the top's full sign-off run
-  have not run;
+  hour) when it was stopped. A shorter probe put all of it (25,150) around
+  the channel between T7 and T8 and the north strip above it, where the
+  AXI4-Lite pins and registers stand; the spine did not overflow. Detailed
+  routing, GDS and the top's full sign-off run have not run;
 - the top's own cell count: 55,663 after the tree against the ceiling of
   32,000;
 - flat timing across both levels, which needs the top's final netlist and
