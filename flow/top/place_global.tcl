@@ -62,6 +62,14 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
 set centre [channel_centre [lindex $tiles 7] [lindex $tiles 8]]
 fence centre [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
     {broadcast.root_ 0 -1 collect.data 0 127 collect.valid -1 -1}
+# The AXI4-Lite registers stand in the spine between the centre stages and
+# the collection banks. Placed beside their pins, they and their logic filled
+# the north strip over T7 and T8, where the tiles leave no horizontal layer
+# below M7, and global routing overflowed there (25,150 in the probe of the
+# track-grid run). From the spine the bus reaches its pins on vertical
+# layers alone, down the channel and over the two tiles on M7.
+fence axi [expr {$centre - 30}] [expr {$spine_low + 27.5}] [expr {$centre + 30}] [expr {$spine_high - 11.3}] \
+    {registers. 0 -1}
 
 # SRAM pairs, west SRAM mirrored
 set mirrored {}
@@ -88,13 +96,16 @@ foreach west $mirrored {
 # Fill the fences
 # Each pattern entry is a register name and a bit range. A range of 0 to -1
 # takes every register that begins with the name, and -1 to -1 the single
-# register of that name.
+# register of that name. A register joins the first fence that names it, so
+# the SRAM wrappers stay in their pairs' channels.
 set members {}
 foreach inst [$block getInsts] {
     if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp {^(.*?)(?:\[(\d+)\])?_reg$} $name -> register bit]} continue
+    set placed 0
     dict for {fence_name fence_spec} $fences {
+        if {$placed} break
         foreach {prefix low high} [lindex $fence_spec 4] {
             if {$low == 0 && $high == -1} {
                 set hit [string equal -length [string length $prefix] $prefix $name]
@@ -105,11 +116,99 @@ foreach inst [$block getInsts] {
             }
             if {$hit} {
                 dict lappend members $fence_name $inst
+                set placed 1
                 break
             }
         }
     }
 }
+
+# Put the logic in front of each stage into its fence
+# Placed by wire length alone, a gate between sources at both ends of the
+# spine and a register at its centre settles anywhere along the way: the
+# OR of the chunk and ring data ahead of the broadcast root stood some
+# 1,400 um from the chunk register and 600 um from the root, and the path
+# missed by 1,319 ps after the tree. Each fence therefore also takes the
+# combinational gates that feed its registers' data pins, up to the next
+# register, port or macro, six levels deep. A gate that feeds two fences
+# joins the fence of the register that drives it, if one does: an inverter
+# of the chunk read data feeds both the history write register beside it and
+# the root, and left free it stood at the centre, 650 um from both of its
+# neighbours at the west end (-5,494 ps at global placement). Any other gate
+# that feeds two fences joins neither.
+set sequential_pattern {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIEHI|TIELO)}
+set fenced {}
+dict for {fence_name registers} $members {
+    foreach inst $registers {
+        dict set fenced [$inst getName] $fence_name
+    }
+}
+set reached {}
+set gate_by_name {}
+dict for {fence_name registers} $members {
+    set frontier {}
+    foreach inst $registers {
+        set iterm [$inst findITerm D]
+        if {$iterm ne "NULL"} {
+            lappend frontier $iterm
+        }
+    }
+    set seen {}
+    for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set gate [$driver getInst]
+            set master [$gate getMaster]
+            if {[$master isBlock] || [regexp $sequential_pattern [$master getName]]} continue
+            set name [$gate getName]
+            if {[dict exists $fenced $name] || [dict exists $seen $name]} continue
+            dict set seen $name 1
+            dict set gate_by_name $name $gate
+            dict lappend reached $name $fence_name
+            foreach input [$gate getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend next $input
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+set cone_counts {}
+set shared 0
+dict for {fence_name registers} $members {
+    dict set cone_counts $fence_name 0
+}
+dict for {name fence_names} $reached {
+    if {[llength $fence_names] == 1} {
+        set fence_name [lindex $fence_names 0]
+        dict lappend members $fence_name [dict get $gate_by_name $name]
+        dict incr cone_counts $fence_name
+    } else {
+        set gate [dict get $gate_by_name $name]
+        set home ""
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver ne "NULL" && [dict exists $fenced [[$driver getInst] getName]]} {
+                set home [dict get $fenced [[$driver getInst] getName]]
+                break
+            }
+        }
+        if {$home ne ""} {
+            dict lappend members $home $gate
+            dict incr cone_counts $home
+        } else {
+            incr shared
+        }
+    }
+}
+puts "place: $shared gates feed more than one fence and join none"
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {fence_name fence_spec} $fences {
     lassign $fence_spec x0 y0 x1 y1
@@ -124,8 +223,9 @@ dict for {fence_name fence_spec} $fences {
     foreach inst [dict get $members $fence_name] {
         $group addInst $inst
     }
-    puts [format "place: fence %-16s %4d registers in %.1f %.1f %.1f %.1f" $fence_name \
-        [llength [dict get $members $fence_name]] $x0 $y0 $x1 $y1]
+    set gates [dict get $cone_counts $fence_name]
+    puts [format "place: fence %-16s %4d registers and %4d gates in %.1f %.1f %.1f %.1f" $fence_name \
+        [expr {[llength [dict get $members $fence_name]] - $gates}] $gates $x0 $y0 $x1 $y1]
 }
 
 # Place
