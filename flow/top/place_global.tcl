@@ -93,6 +93,29 @@ foreach west $mirrored {
     }
 }
 
+# Units at the ends and at the centre
+# The plan puts the stream inputs, the weight path and the transposer at the
+# west end, the result FIFO, the drain port and the rings at the east end,
+# and the sequencer at the spine centre. Placed by wire length alone, their
+# registers spread along the spine towards the far end of their longest
+# nets: at placement, m_res_ready reached the result FIFO 930 ps late,
+# s_act_valid the stream input 530 ps late and the sequencer missed by
+# 400 ps between its own registers. Each end below its SRAMs and two boxes
+# beside the centre stages hold them.
+set sram_low [ord::dbu_to_microns [[[lindex $mirrored 0] getBBox] yMin]]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set west_x1 [expr {[lindex [box_um [lindex $tiles 0]] 0] - $halo}]
+set east_x0 [expr {[lindex [box_um [lindex $tiles 15]] 2] + $halo}]
+fence west_end $core_x0 $spine_low $west_x1 [expr {$sram_low - $halo}] \
+    {activation_input. 0 -1 weight_input. 0 -1 activation_buffer. 0 -1 weight_fifo. 0 -1 chunk_load. 0 -1}
+fence east_end $east_x0 $spine_low $core_x1 [expr {$sram_low - $halo}] \
+    {result. 0 -1 drain. 0 -1 writeback. 0 -1 rings. 0 -1}
+fence sequencer [expr {$centre - 100}] [expr {$spine_low + 10.8}] [expr {$centre - 31}] [expr {$spine_low + 27}] \
+    {sequencer. 0 -1}
+fence command_queue [expr {$centre + 31}] [expr {$spine_low + 10.8}] [expr {$centre + 100}] [expr {$spine_low + 27}] \
+    {command_queue. 0 -1}
+
 # Fill the fences
 # Each pattern entry is a register name and a bit range. A range of 0 to -1
 # takes every register that begins with the name, and -1 to -1 the single
