@@ -525,11 +525,11 @@ within its planned 32,000.
    * - Top, own logic
      - 32,000 at synthesis
      - 5,600 um2 at synthesis, 8 x 1,404 um2 of SRAM
-     - 1,509 um x 198 um
+     - 1,509 um x 218 um
    * - Engine
      - about 665,000
      -
-     - 0.30 mm2
+     - 0.33 mm2
 
 Tile outline
 ~~~~~~~~~~~~
@@ -551,11 +551,14 @@ The sixteen tiles stand in one row from T0 in the west to T15 in the east, all
 in R0, 81.216 um apart with 8.32 um channels that carry wires only. Every
 tile origin lies on a 0.432 um grid, a multiple of the site width and of the
 0.048 um pitch of the M4 and M5 tracks, so that the tiles' pins fall on the
-top's tracks. The spine, 45.1 um tall,
-runs under the row. The input chunk and history SRAMs face each other at the
+top's tracks. The spine, 64.8 um tall,
+runs under the row. The plan's 45 um left about 2,000 horizontal tracks on
+M2, M4 and M6 after the router's reserve, against 1,800 to 2,200 nets across
+each cut between the quarter banks and the centre of the placed top, and
+global routing could not clear its overflow; 64.8 um gives 44% more. The input chunk and history SRAMs face each other at the
 west end, the three key and three value SRAM pairs at the east end, each pair
 as MY and R0 with its pins toward a shared channel. The die is 1,509 um by
-198 um, so the hop from either end of the spine to its centre is up to about
+218 um, so the hop from either end of the spine to its centre is up to about
 750 um.
 The top routes signals on M1 to M7 and carries its power mesh on M7 to M9
 over the tiles' M6 pins, with M5 straps over the SRAMs.

@@ -228,3 +228,103 @@ overflow. The fix to try next is to hold the AXI4-Lite registers and the
 logic they feed in the spine, leaving only the port buffers in the north
 strip, so that the AXI4-Lite bus crosses the channel on vertical layers
 alone.
+
+Stages fenced with their input logic
+------------------------------------
+
+Flow of ``c09fbf4``, RTL ``000fcd2``, signed-off tile views. Two changes to
+global placement: the AXI4-Lite registers are fenced in the spine between
+the centre stages and the collection banks, and each fence also takes the
+combinational gates ahead of its registers' data pins (six levels, a gate
+that feeds two fences going with the register that drives it). The first
+form of the second change, with shared gates in no fence, left an inverter
+of the chunk read data at the centre, 650 um from both its driver and the
+history write register beside it (-5,494 ps at global placement, -659 ps on
+128 paths after repair); homing shared gates with their driver removed
+that class. Placed at SS::
+
+    place: fence centre            446 registers and 2703 gates in 673.9 12.2 733.9 28.4
+    place: fence axi               199 registers and  859 gates in 673.9 28.9 733.9 33.0
+    report: cells 45989, area 9743.1 um2, utilization 3.3% of 294187.7 um2
+    report: setup WNS -933.3 ps, TNS -63170.6 ps
+    report: hold WNS 13.0 ps
+
+against -1,257 ps and -182 ns before. The chunk and ring reads now reach the
+root within -280 ps. The worst paths became units spread along the spine:
+``m_res_ready`` into the result FIFO (-930 ps), ``s_act_valid`` into the
+stream input (-530 ps), and the sequencer between its own registers
+(-400 ps), each with long-wire buffers between the port or register and
+logic placed hundreds of micrometres away.
+
+Flow of ``e675c7c`` (the end units, the sequencer and the command queue
+fenced as well): placed WNS -867.0 ps, TNS -16.9 ns, 50,023 cells; after the
+tree -885.8 ps, TNS -42.8 ns, hold -120.5 ps on 3,195 endpoints and +7.0 ps
+after 8,227 hold buffers, 60,054 cells. The worst placed paths are now the
+write-back's ring write register to the ring wrappers (-867 ps) and the
+weight FIFO's read index (-370 ps); the chunk and ring reads reach the
+root within -74 ps.
+
+Spine capacity
+--------------
+
+Global routing of the treed database of ``c09fbf4`` again went into its extra
+iterations. A first pass alone (no pin access, no extra iteration, probe
+script outside the flow) on the treed database of ``e675c7c`` reported::
+
+    M2             3354545       1715021           51.13%            37 /  3 / 128338
+    M4             3159370       1667955           52.79%            110 /  3 / 259353
+    M6             2151817        955739           44.42%            20 /  2 / 65277
+    Total         17965359       5383141           29.96%            181 / 21 / 483958
+
+Most of it lies between y = 30 and 60 um, along the tiles' south edges and
+inside them, where the router pushed broadcast quarter nets into cells of no
+capacity. Counting the nets whose pins span each vertical cut of the same
+database gave 1,270 to 2,192 nets, most cuts between the quarter banks and
+the centre above 1,800, against about 2,000 horizontal tracks on M2, M4 and
+M6 in the 43 um of the spine that lie between its core edge and the tiles'
+halo, after the router's 25% reserve. The spine is full before any detour.
+
+Probes of the first global routing pass (no pin access, no extra
+iteration, SS, probe scripts outside the flow), each on a database straight
+from global placement, before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan and placement
+     - M2
+     - M4
+     - M6
+     - Total overflow
+   * - spine 45 um (flow of ``e675c7c``)
+     - 111,350
+     - 270,942
+     - 105,422
+     - 520,136
+   * - spine 64.8 um
+     - 51,077
+     - 177,310
+     - 40,389
+     - 312,688
+   * - spine 64.8 um, a buffer below each shared tile input, all at the
+       spine's top
+     - 39,332
+     - 14,582
+     - 10,964
+     - 96,406
+   * - the same, the buffers of successive nets at 18 heights 2.7 um apart
+     - 5,872
+     - 4,550
+     - 7,186
+     - 47,644
+
+With the taller spine nearly all of the remaining overflow lay in the
+routing cells along the tiles' south edges and inside the tiles, in cells
+that the tile abstract leaves without horizontal capacity, and the nets
+there were the quarter banks' ``quarter_data`` and ``quarter_op``. Each of
+those nets joins four tiles' pins on one line, so its Steiner tree ran its
+trunk along the tiles' edge. The buffer below each shared tile input turns
+every pin into a net of its own; spreading the buffers of successive nets
+over the spine's height spreads their trunks over its tracks. What remains
+of the last probe is mostly vertical, around the AXI4-Lite pins over T7 and
+T8 (M3 12,637, M5 14,257, M7 3,142).

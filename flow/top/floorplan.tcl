@@ -80,7 +80,13 @@ set margin_x [expr {20 * $site_width}]
 set west_width [expr {[snap [expr {$margin_x + $pair_width + $end_gap}] $tile_grid] - $margin_x}]
 set row_width [expr {15 * $tile_pitch + $tile_width}]
 set east_width [expr {$end_gap + 3 * $pair_width + 2 * $pair_gap}]
-set spine_height [snap 45.0 $row_height]
+# The spine carries every east-west net of the top on M2, M4 and M6. At
+# 45 um, some 2,000 nets crossed each vertical cut of the placed and treed
+# top between the quarter banks and the centre, against about 2,000
+# horizontal tracks after the router's 25% reserve, and the first global
+# routing pass left 483,958 overflow, most of it along the tiles' south
+# edges. At 64.8 um the spine has 44% more horizontal tracks.
+set spine_height [snap 64.8 $row_height]
 
 # A strip of rows runs along the north edge above the halo of the row, so
 # that the north ports have their buffers and scan gates beside them.

@@ -274,6 +274,53 @@ foreach region [$block getRegions] {
 }
 puts "place: fences lifted after global placement"
 
+# Buffer each tile input that a net shares with other tiles
+# A quarter bank drives the same bit into four tiles, whose pins all lie on
+# one line along the tiles' south edges, so the Steiner tree of each such net
+# ran its trunk along that line, in the routing cells that the tile
+# abstracts leave without capacity: the first global routing pass left
+# 312,688 overflow, most of it in the tiles' first rows. A buffer below each
+# such pin makes the pin a net of its own, and the buffers of one net stand
+# at one height, the heights of successive nets spread over the lower spine
+# in steps of 2.7 um, so that the trunks share the spine's horizontal tracks
+# instead of one line (96,406 overflow with all buffers at the spine's top,
+# 47,644 spread, first pass after global placement).
+set tile_buffer_master [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
+set tile_buffer_low [expr {$spine_low + 3.0}]
+set tile_buffer_levels [expr {int(($spine_high - 12.0 - $tile_buffer_low) / 2.7) + 1}]
+set tile_buffers 0
+set tile_buffer_nets 0
+foreach net [$block getNets] {
+    # Port nets (scan_en, test_mode) are left to the port buffers and the
+    # scan_en tree below.
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+    set tile_pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "cae_tile" && [$iterm isInputSignal]} {
+            lappend tile_pins $iterm
+        }
+    }
+    if {[llength $tile_pins] < 2} continue
+    set level [expr {$tile_buffer_low + ($tile_buffer_nets % $tile_buffer_levels) * 2.7}]
+    incr tile_buffer_nets
+    foreach iterm $tile_pins {
+        incr tile_buffers
+        set buffer [odb::dbInst_create $block $tile_buffer_master tile_input_buffer_$tile_buffers]
+        set pin_net [odb::dbNet_create $block tile_input_net_$tile_buffers]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pin_net
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [ord::microns_to_dbu $level]
+        $buffer setPlacementStatus PLACED
+    }
+}
+if {$tile_buffers == 0} {
+    error "place: no tile input is shared between tiles, which the broadcast network must do"
+}
+puts "place: $tile_buffers tile input buffers on $tile_buffer_nets nets, at $tile_buffer_levels heights"
+
 # Stitch the scan chains by location
 source [file dirname [info script]]/../common/scan_stitch.tcl
 
