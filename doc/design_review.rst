@@ -112,11 +112,14 @@ folder and the README, or says that the run has not been made.
      - Quarter merges and a centre merge, ring selection at the east end,
        single row.
      - global route of the top, overflow in the spine
-     - the spine did not overflow; a short global routing of the top on the
-       track grid left 25,150 overflow, all between x = 600 and 800 um
-       and above y = 120 um, around the channel between T7 and T8 where the
-       AXI4-Lite pins and registers stand; the flow's full run did not
-       converge in 28 extra iterations
+     - confirmed at the plan's 45 um spine: about 2,000 nets crossed each
+       cut between the quarter banks and the centre against about 2,000
+       horizontal tracks after the router's reserve, and the first global
+       routing pass left 483,958 overflow; the quarter nets' trunks also ran
+       along the tiles' south edges. With a 64.8 um spine and a buffer below
+       each tile input shared between tiles, the first pass after global
+       placement left 47,644 (runs/top_place.rst); whether global routing
+       converges on it is recorded there
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -132,15 +135,20 @@ folder and the README, or says that the run has not been made.
      - Estimate corrected at the first synthesis; room for hold buffers in
        the channels between SRAM pairs.
      - top synthesis and post-tree cell counts
-     - 31,828 after scan, 44,126 placed, 61,423 after the tree with
-       15,257 hold buffers, against the ceiling of 32,000
+     - 31,830 at synthesis, within the ceiling of 32,000 that the size
+       check reads from the synthesised netlist; 55,471 placed and 64,620
+       after the tree with 7,223 hold buffers on the 64.8 um spine (flow of
+       2b6a1f2)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
      - 240 ps with the 10% derate, and a read register beside each SRAM.
      - top timing at SS with the SRAM derate
-     - after the tree, setup -1,680 ps and hold -399.5 ps at the top,
-       placement estimate; the worst paths are network hops, not SRAM reads
+     - after the tree on the 64.8 um spine (flow of 2b6a1f2), setup
+       -904.5 ps, TNS -46.2 ns, placement estimate; the worst paths are the
+       write-back's ring write to the ring wrappers, the weight FIFO's read
+       index and the stream buffer's count, not SRAM reads; the chunk and
+       ring reads reach the root within -65 ps
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow

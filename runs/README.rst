@@ -138,3 +138,23 @@ record of each run that decided something is in this folder.
      - 25,150 after 5 extra iterations (probe), around the T7 to T8 channel
      - not run
      - 9,742
+   * - top_place (input logic fenced, AXI4-Lite in the spine)
+     - top
+     - 000fcd2, flow c09fbf4
+     - clock tree; global routing stopped unconverged
+     - -1,238 (after tree)
+     - -158.4
+     - +3.8
+     - in extra iterations after 50 minutes, stopped
+     - not run
+     - 10,818
+   * - top_place (end units fenced)
+     - top
+     - 000fcd2, flow e675c7c
+     - clock tree; first global routing pass (probe)
+     - -886 (after tree)
+     - -42.8
+     - +7.0
+     - 483,958 first pass, spine full
+     - not run
+     - 12,132

@@ -328,3 +328,30 @@ every pin into a net of its own; spreading the buffers of successive nets
 over the spine's height spreads their trunks over its tracks. What remains
 of the last probe is mostly vertical, around the AXI4-Lite pins over T7 and
 T8 (M3 12,637, M5 14,257, M7 3,142).
+
+Run on the 64.8 um spine
+------------------------
+
+Flow of ``2b6a1f2`` (spine 64.8 um, die 1,509.2 um by 217.6 um, a buffer
+below each shared tile input), RTL ``000fcd2``, stages run one after another
+outside make on a copy of the scan database::
+
+    place: 3024 tile input buffers on 756 nets, at 18 heights
+    report: cells 55471, area 12133.4 um2, utilization 3.7% of 323891.3 um2
+    report: setup WNS -848.8 ps, TNS -15642.8 ps
+    report: hold WNS 12.1 ps
+
+After the tree (the same tree stage): setup -904.5 ps, TNS -46.2 ns, hold
+-106.2 ps on 2,916 endpoints before repair and -2.8 ps after 7,223 hold
+buffers (the remaining miss at FF), 64,620 cells, SLVT 7.0%. The worst
+setup paths end at the key and value ring wrappers' write and enable
+registers (-905 ps), whose logic joins the write-back at the east end to
+state at the spine centre; then ``m_res_ready`` into the result FIFO's clock
+gate enables (-378 ps), the weight FIFO's read index (-351 ps) and the
+sequencer's command into the stream buffer's count (-337 ps).
+
+A variant that took the input cones only three levels deep left the first
+routing pass after global placement at 310,735 overflow instead of 47,504
+(M6 203,239) and was not kept; one
+with the AXI4-Lite pins spread over 120 um instead of 60 um left 53,378 and
+was not kept either.

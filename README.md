@@ -15,9 +15,11 @@ eight 256 x 128 SRAMs.
 The design is **not signed off** as a whole. The tile (`cae_tile`) is: its
 full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
 The RTL passes its testbench, coverage and mutant checks at both levels. The
-top is placed (setup -1,257 ps on the network hops) and its clock tree built
-with hold closed (+9.8 ps); its global routing passed pin access but had not
-removed its overflow after an hour, and the top has not been routed.
+top is placed on a 64.8 um spine (flow of `2b6a1f2`: setup -849 ps placed,
+-905 ps after the tree, hold -2.8 ps at FF after repair) and has not been
+routed: at the plan's 45 um spine its global routing never removed its
+overflow, and the taller spine with buffered tile inputs cut the first
+routing pass from 520,136 to 47,504 overflow.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
@@ -27,14 +29,14 @@ RTL and flow that made it.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -1,257 ps placed on the track grid (0d3fbe2); earlier -1,602 ps placed without fences (fbd7204), -1,298 ps after the tree on the fenced placement (679db65) | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: +9.8 ps after the tree on the track grid (679db65), placement estimate | runs/tile_place_route.rst, runs/top_clock_tree.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -849 ps placed and -905 ps after the tree on the 64.8 um spine (2b6a1f2), placement estimate | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -2.8 ps at FF after the tree and 7,223 hold buffers (2b6a1f2), placement estimate | runs/tile_place_route.rst, runs/top_place.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 | 31,828 after scan, 43,778 placed, 55,663 after the tree | runs/top_place.rst |
-| SLVT share | 28% | tile: 0.0%; top: 11.7% placed, 9.2% after the tree | runs/tile_place_route.rst, runs/top_place.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 31,830 at synthesis (size check passes); 55,471 placed, 64,620 after the tree (2b6a1f2) | runs/top_place.rst |
+| SLVT share | 28% | tile: 0.0%; top: 7.0% after the tree (2b6a1f2) | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
@@ -73,23 +75,24 @@ LVS, setup and hold in every mode and corner), with its figures recorded in
 
 Open, each listed in `signoff/pending`:
 
-- the top's setup: fencing the network stages for global placement brought
-  the placed WNS from -1,602 to -1,257 ps; the worst path is now the chunk
-  read register to the broadcast root, about 700 um, with some 1.6 ns in the
-  placement estimate's long-wire buffers;
-- the top's clock: about 900 ps of insertion on the own trunk, set by the
-  latest gated branches, with some 50 ps of derate between neighbouring
-  branches that hold repair pays for in buffers (10,069 on the track grid);
-- the top's routing: with the tiles on the track grid, pin access passes,
-  but global routing still had overflow after 28 extra iterations (about an
-  hour) when it was stopped. A shorter probe put all of it (25,150) around
-  the channel between T7 and T8 and the north strip above it, where the
-  AXI4-Lite pins and registers stand; the spine did not overflow. Detailed
-  routing, GDS and the top's full sign-off run have not run;
-- the top's own cell count: 55,663 after the tree against the ceiling of
-  32,000;
+- the top's routing: at the plan's 45 um spine about 2,000 nets crossed
+  each cut of the spine against about 2,000 horizontal tracks, and the
+  quarter nets ran their trunks along the tiles' south edges; global routing
+  did not converge there in any run. The spine is now 64.8 um tall (die
+  1,509.2 x 217.6 um) and each tile input shared between tiles has its own
+  buffer, which took the first routing pass from 520,136 to 47,504 overflow;
+  the rest lies mostly on vertical layers over T8 under the AXI4-Lite pins.
+  Detailed routing, GDS and the top's full sign-off run have not run;
+- the top's setup: fencing each network stage and each end unit with its
+  input logic brought the placed WNS from -1,257 to -849 ps and the TNS from
+  -182 to -15.6 ns; after the tree -905 ps, the worst at the ring wrappers'
+  write and enable registers, whose logic joins the east end to the spine
+  centre;
+- the top's clock: about 900 ps of insertion on the own trunk, with some
+  50 ps of derate between neighbouring branches that hold repair pays for in
+  buffers (7,223), and hold at FF still -2.8 ps after repair;
 - flat timing across both levels, which needs the top's final netlist and
-  parasitics (the top's 36 scan chains shift on its database after the tree).
+  parasitics.
 
 ## RTL freeze
 
@@ -101,7 +104,7 @@ in its commit. Coverage runs in CI at both levels. Measured at freeze:
 | Level | Die | Cell area | Utilization |
 |---|---|---|---|
 | Tile | 72.9 x 145.8 um (10,629 um2) | 5,433 um2 routed | 53.9% of its 10,161 um2 core |
-| Top | 1,509.2 x 197.9 um (298,684 um2) | own cells 8,639 um2 placed; 16 tiles 170,061 um2; 8 SRAMs 11,236 um2 | own cells 2.9% of the 294,188 um2 core; 64.6% with the tiles and SRAMs |
+| Top | 1,509.2 x 197.9 um (298,684 um2) at freeze; 1,509.2 x 217.6 um (328,431 um2) since the spine was raised to 64.8 um (2b6a1f2) | own cells 8,639 um2 placed at freeze, 12,133 um2 placed on the taller spine; 16 tiles 170,061 um2; 8 SRAMs 11,236 um2 | own cells 2.9% of the 294,188 um2 core at freeze, 3.7% of the 323,891 um2 core now |
 
 
 ## Using the repository
