@@ -350,8 +350,24 @@ state at the spine centre; then ``m_res_ready`` into the result FIFO's clock
 gate enables (-378 ps), the weight FIFO's read index (-351 ps) and the
 sequencer's command into the stream buffer's count (-337 ps).
 
+``scripts/scan_shift.sh cae_top`` on this tree database traced 36 chains
+with 87,745 scan flops and shifted both patterns through each::
+
+    scan_shift: 72 chain checks passed, 0 failed, 72 expected
+    scan_shift: PASS cae_top, 36 chains
+
 A variant that took the input cones only three levels deep left the first
 routing pass after global placement at 310,735 overflow instead of 47,504
 (M6 203,239) and was not kept; one
 with the AXI4-Lite pins spread over 120 um instead of 60 um left 53,378 and
 was not kept either.
+
+Open in this placement: a gate that feeds registers in several fences goes
+with the fence of the register that drives it. That is right for the chunk
+read inverter, whose driver's fence is among those it feeds, and wrong for
+the ring wrappers' slot, value and address selection, which feeds the three
+east SRAM pairs and is driven from the sequencer at the centre as well as
+from the write-back at the east end: homed with the sequencer, it puts the
+worst path (-905 ps after the tree) across the spine and back. A shared gate
+should go with its driver's fence only where that fence is among the ones it
+feeds, and otherwise with the middle one of those it feeds.
