@@ -154,11 +154,15 @@ foreach inst [$block getInsts] {
 # missed by 1,319 ps after the tree. Each fence therefore also takes the
 # combinational gates that feed its registers' data pins, up to the next
 # register, port or macro, six levels deep. A gate that feeds two fences
-# joins the fence of the register that drives it, if one does: an inverter
-# of the chunk read data feeds both the history write register beside it and
-# the root, and left free it stood at the centre, 650 um from both of its
-# neighbours at the west end (-5,494 ps at global placement). Any other gate
-# that feeds two fences joins neither.
+# joins the fence of the register that drives it where that fence is among
+# those it feeds: an inverter of the chunk read data feeds both the history
+# write register beside it and the root, and left free it stood at the
+# centre, 650 um from both of its neighbours at the west end (-5,494 ps at
+# global placement). Otherwise it joins the middle one, west to east, of the
+# fences it feeds: the ring wrappers' slot, value and address selection,
+# homed with its sequencer driver at the centre, sent the worst placed path
+# across the spine and back (-849 ps, -343 ps homed with the middle SRAM
+# pair).
 set sequential_pattern {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIEHI|TIELO)}
 set fenced {}
 dict for {fence_name registers} $members {
@@ -213,14 +217,25 @@ dict for {name fence_names} $reached {
         dict incr cone_counts $fence_name
     } else {
         set gate [dict get $gate_by_name $name]
+        set fed [lsort -unique $fence_names]
         set home ""
         foreach input [$gate getITerms] {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
             set driver [[$input getNet] getFirstOutput]
             if {$driver ne "NULL" && [dict exists $fenced [[$driver getInst] getName]]} {
-                set home [dict get $fenced [[$driver getInst] getName]]
-                break
+                set driver_fence [dict get $fenced [[$driver getInst] getName]]
+                if {$driver_fence in $fed} {
+                    set home $driver_fence
+                    break
+                }
             }
+        }
+        if {$home eq "" && [llength $fed] > 1} {
+            # The middle one, west to east, of the fences that it feeds
+            set by_x [lsort -real -index 1 [lmap fence_name $fed {
+                list $fence_name [expr {([lindex [dict get $fences $fence_name] 0] + [lindex [dict get $fences $fence_name] 2]) / 2.0}]
+            }]]
+            set home [lindex $by_x [expr {[llength $by_x] / 2}] 0]
         }
         if {$home ne ""} {
             dict lappend members $home $gate
