@@ -158,3 +158,23 @@ record of each run that decided something is in this folder.
      - 483,958 first pass, spine full
      - not run
      - 12,132
+   * - top_place (64.8 um spine, buffered tile inputs)
+     - top
+     - 000fcd2, flow 2b6a1f2
+     - clock tree; global routing in its extra iterations
+     - -905 (after tree)
+     - -46.2
+     - -2.8 (FF)
+     - 47,504 first pass after global placement (probe)
+     - not run
+     - 13,028
+   * - top_place (shared gates with the middle fence)
+     - top
+     - 000fcd2, flow d16bd2b
+     - placement
+     - -343
+     - -11.8
+     - +11.9 (ideal clocks)
+     - 47,106 first pass after global placement (probe)
+     - not run
+     - 11,908

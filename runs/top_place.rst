@@ -362,12 +362,26 @@ routing pass after global placement at 310,735 overflow instead of 47,504
 with the AXI4-Lite pins spread over 120 um instead of 60 um left 53,378 and
 was not kept either.
 
-Open in this placement: a gate that feeds registers in several fences goes
-with the fence of the register that drives it. That is right for the chunk
-read inverter, whose driver's fence is among those it feeds, and wrong for
-the ring wrappers' slot, value and address selection, which feeds the three
-east SRAM pairs and is driven from the sequencer at the centre as well as
-from the write-back at the east end: homed with the sequencer, it puts the
-worst path (-905 ps after the tree) across the spine and back. A shared gate
-should go with its driver's fence only where that fence is among the ones it
-feeds, and otherwise with the middle one of those it feeds.
+Shared gates homed with the middle fence
+----------------------------------------
+
+In the placement of ``2b6a1f2`` a gate that feeds registers in several fences
+went with the fence of the register that drives it. That is right for the
+chunk read inverter, whose driver's fence is among those it feeds, and wrong
+for the ring wrappers' slot, value and address selection, which feeds the
+three east SRAM pairs and is driven from the sequencer at the centre as well
+as from the write-back at the east end: homed with the sequencer, it put the
+worst path across the spine and back. Flow of ``d16bd2b``: a shared gate
+goes with its driver's fence only where that fence is among those it feeds,
+and otherwise with the middle one, west to east, of those it feeds. Placed
+at SS on the 64.8 um spine::
+
+    report: cells 55030, area 11907.9 um2, utilization 3.7% of 323891.3 um2
+    report: setup WNS -342.6 ps, TNS -11752.9 ps
+    report: hold WNS 11.9 ps
+
+against -848.8 ps and -15.6 ns. The first routing pass after global
+placement left 47,106 overflow (47,504 before). The worst placed paths are
+now the weight FIFO's read index (-343 ps), whose decode drives the read
+selection that stands towards the root, the stream buffer's count (-174 ps)
+and the key and value ring reads into the broadcast root (-86 to -78 ps).
