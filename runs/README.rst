@@ -178,3 +178,13 @@ record of each run that decided something is in this folder.
      - 47,106 first pass after global placement (probe)
      - not run
      - 11,908
+   * - top_place (shared gates with the middle fence), tree
+     - top
+     - 000fcd2, flow d16bd2b
+     - clock tree
+     - -358 (after tree)
+     - -68.2
+     - +4.9
+     - not run
+     - not run
+     - 12,961

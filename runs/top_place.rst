@@ -385,3 +385,10 @@ placement left 47,106 overflow (47,504 before). The worst placed paths are
 now the weight FIFO's read index (-343 ps), whose decode drives the read
 selection that stands towards the root, the stream buffer's count (-174 ps)
 and the key and value ring reads into the broadcast root (-86 to -78 ps).
+
+The tree stage on this placement: setup -357.8 ps and TNS -66.5 ns before
+hold repair, hold -106.2 ps; after 9,532 hold buffers hold +4.9 ps, setup
+-357.8 ps, TNS -68.2 ns, 66,419 cells. The tree costs little on the worst
+path and much on the total, since it reaches the top's registers some 900 ps
+after the port and every path between neighbouring branches pays the 5%
+derate on the unshared part of that insertion.

@@ -15,9 +15,9 @@ eight 256 x 128 SRAMs.
 The design is **not signed off** as a whole. The tile (`cae_tile`) is: its
 full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
 The RTL passes its testbench, coverage and mutant checks at both levels. The
-top is placed on a 64.8 um spine (flow of `d16bd2b`: setup -343 ps placed;
-the flow of `2b6a1f2` reached -905 ps after the tree with hold -2.8 ps at FF)
-and has not been routed: at the plan's 45 um spine its global routing never removed its
+top is placed on a 64.8 um spine with its clock tree built (flow of
+`d16bd2b`: setup -343 ps placed and -358 ps after the tree, hold +4.9 ps
+after repair) and has not been routed: at the plan's 45 um spine its global routing never removed its
 overflow, and the taller spine with buffered tile inputs cut the first
 routing pass from 520,136 to 47,504 overflow.
 Each figure below names its record in `runs/`, which gives the commit of the
@@ -29,13 +29,13 @@ RTL and flow that made it.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -343 ps placed on the 64.8 um spine (d16bd2b); -905 ps after the tree in the flow of 2b6a1f2; placement estimate | runs/tile_place_route.rst, runs/top_place.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -2.8 ps at FF after the tree and 7,223 hold buffers (2b6a1f2), placement estimate | runs/tile_place_route.rst, runs/top_place.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -343 ps placed and -358 ps after the tree on the 64.8 um spine (d16bd2b), placement estimate | runs/tile_place_route.rst, runs/top_place.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: +4.9 ps after the tree and 9,532 hold buffers (d16bd2b), placement estimate | runs/tile_place_route.rst, runs/top_place.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 31,830 at synthesis (size check passes); 55,471 placed, 64,620 after the tree (2b6a1f2) | runs/top_place.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 31,830 at synthesis (size check passes); 55,030 placed, 66,419 after the tree (d16bd2b) | runs/top_place.rst |
 | SLVT share | 28% | tile: 0.0%; top: 7.0% after the tree (2b6a1f2) | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
@@ -86,12 +86,11 @@ Open, each listed in `signoff/pending`:
 - the top's setup: fencing each network stage and each end unit with its
   input logic, and homing logic shared between fences with the middle one,
   brought the placed WNS from -1,257 to -343 ps and the TNS from -182 to
-  -11.8 ns (d16bd2b), the worst at the weight FIFO's read index; the tree
-  of the flow of 2b6a1f2 added about 55 ps to the worst path and 30 ns of
-  TNS;
+  -11.8 ns (d16bd2b), the worst at the weight FIFO's read index; after the
+  tree -358 ps and -68.2 ns;
 - the top's clock: about 900 ps of insertion on the own trunk, with some
   50 ps of derate between neighbouring branches that hold repair pays for in
-  buffers (7,223), and hold at FF still -2.8 ps after repair;
+  buffers (9,532 in the flow of d16bd2b);
 - flat timing across both levels, which needs the top's final netlist and
   parasitics.
 
