@@ -356,6 +356,14 @@ with 87,745 scan flops and shifted both patterns through each::
     scan_shift: 72 chain checks passed, 0 failed, 72 expected
     scan_shift: PASS cae_top, 36 chains
 
+The global routing stage of the flow on this tree (4 threads, 50 extra
+iterations allowed) passed pin access in 16 minutes and went into its extra
+iterations at 11:02; it had reached the 25th at 12:16, at one to three
+minutes each and slower towards the end, without reporting its overflow,
+and was stopped there, since the remaining iterations could not end within
+the session. A copy with 30 extra iterations and congestion allowed, which
+reports what is left and saves its database, was started beside it.
+
 A variant that took the input cones only three levels deep left the first
 routing pass after global placement at 310,735 overflow instead of 47,504
 (M6 203,239) and was not kept; one
