@@ -118,8 +118,9 @@ folder and the README, or says that the run has not been made.
        routing pass left 483,958 overflow; the quarter nets' trunks also ran
        along the tiles' south edges. With a 64.8 um spine and a buffer below
        each tile input shared between tiles, the first pass after global
-       placement left 47,644 (runs/top_place.rst); whether global routing
-       converges on it is recorded there
+       placement left 47,644, and global routing of the treed top then
+       removed all overflow in 25 extra iterations (54 minutes, flow of
+       2b6a1f2, runs/top_place.rst)
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.

@@ -188,3 +188,13 @@ record of each run that decided something is in this folder.
      - not run
      - not run
      - 12,961
+   * - top_place (64.8 um spine), global routing
+     - top
+     - 000fcd2, flow 2b6a1f2 (30 extra iterations, congestion allowed)
+     - global routing
+     - -788 (routing estimate, before repair)
+     - -148.1
+     - -197.3 (before repair)
+     - 0 after 25 extra iterations
+     - not run
+     - 13,028

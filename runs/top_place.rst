@@ -364,6 +364,22 @@ and was stopped there, since the remaining iterations could not end within
 the session. A copy with 30 extra iterations and congestion allowed, which
 reports what is left and saves its database, was started beside it.
 
+The copy (the flow's global routing stage of ``2b6a1f2`` with 30 extra
+iterations instead of 50, congestion allowed and 8 threads) passed pin
+access in 19 minutes and removed every overflow in its 25th extra
+iteration::
+
+    M2             4169577       1919671           46.04%             0 /  0 /  0
+    M4             3956803       1592725           40.25%             0 /  0 /  0
+    M6             2633253        880731           33.45%             0 /  0 /  0
+    Total         22309069       5951409           26.68%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3551585 um
+    [INFO GRT-0303] Global routing runtime = 00:53:59
+
+so the stopped run was one iteration short. With global routing parasitics,
+before repair: setup WNS -787.9 ps, TNS -148.1 ns, hold WNS -197.3 ps, 64,620
+cells. The stage's repair and antenna passes ran on from there.
+
 A variant that took the input cones only three levels deep left the first
 routing pass after global placement at 310,735 overflow instead of 47,504
 (M6 203,239) and was not kept; one

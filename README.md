@@ -17,9 +17,11 @@ full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
 The RTL passes its testbench, coverage and mutant checks at both levels. The
 top is placed on a 64.8 um spine with its clock tree built (flow of
 `d16bd2b`: setup -343 ps placed and -358 ps after the tree, hold +4.9 ps
-after repair) and has not been routed: at the plan's 45 um spine its global routing never removed its
-overflow, and the taller spine with buffered tile inputs cut the first
-routing pass from 520,136 to 47,504 overflow.
+after repair). On the tree of the flow of `2b6a1f2` global routing ended
+with no overflow after 25 extra iterations; the top is not yet routed in
+detail. At the plan's 45 um spine global routing never removed its
+overflow: the 64.8 um spine and buffered tile inputs cut the first routing
+pass from 520,136 to 47,504 overflow.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
@@ -81,8 +83,9 @@ Open, each listed in `signoff/pending`:
   did not converge there in any run. The spine is now 64.8 um tall (die
   1,509.2 x 217.6 um) and each tile input shared between tiles has its own
   buffer, which took the first routing pass from 520,136 to 47,504 overflow;
-  the rest lies mostly on vertical layers over T8 under the AXI4-Lite pins.
-  Detailed routing, GDS and the top's full sign-off run have not run;
+  global routing of the treed top (flow of `2b6a1f2`) then ended with no
+  overflow after 25 extra iterations. Detailed routing, GDS and the top's
+  full sign-off run have not run;
 - the top's setup: fencing each network stage and each end unit with its
   input logic, and homing logic shared between fences with the middle one,
   brought the placed WNS from -1,257 to -343 ps and the TNS from -182 to
