@@ -198,3 +198,13 @@ record of each run that decided something is in this folder.
      - 0 after 25 extra iterations
      - not run
      - 13,028
+   * - top_place (shared gates with the middle fence), global routing
+     - top
+     - 000fcd2, flow d16bd2b (30 extra iterations, congestion allowed)
+     - global routing
+     - -738 (routing estimate, before repair)
+     - -461.0
+     - -134.7 (before repair)
+     - 58 after 30 extra iterations
+     - not run
+     - 12,961

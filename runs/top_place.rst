@@ -416,3 +416,12 @@ hold repair, hold -106.2 ps; after 9,532 hold buffers hold +4.9 ps, setup
 path and much on the total, since it reaches the top's registers some 900 ps
 after the port and every path between neighbouring branches pays the 5%
 derate on the unshared part of that insertion.
+
+The same global routing copy (30 extra iterations, congestion allowed, 8
+threads) on this tree ran the whole 30 and left 58 overflow (M2 18, M4 35,
+M6 5) after 67 minutes. With global routing parasitics, before repair:
+setup WNS -738.1 ps, but TNS -461.0 ns and hold WNS -134.7 ps, far more
+total setup loss than the placement estimate of the same tree gave
+(-68.2 ns); where the routing estimate adds it has not been read yet. The
+stage's repair passes, detailed routing, GDS and the full sign-off run of
+the top have not run.
