@@ -48,7 +48,9 @@ TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/clock_trunk.t
 TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_eco := $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/eco.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_finish := $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_global_reroute := $(TOP_DIR)/5_2_eco.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_finish := $(TOP_DIR)/5_4_route.odb $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_DIR)/hash/tools: FORCE
 	@mkdir -p $(@D)
@@ -70,7 +72,9 @@ $(TOP_DIR)/hash/cts: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/hash/global_route: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb
 $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.odb
-$(TOP_DIR)/hash/finish: $(TOP_DIR)/5_2_eco.odb $(TOP_TILE_GDS)
+$(TOP_DIR)/hash/global_reroute: $(TOP_DIR)/5_2_eco.odb
+$(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb
+$(TOP_DIR)/hash/finish: $(TOP_DIR)/5_4_route.odb $(TOP_TILE_GDS)
 
 # Stages
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/hash/synth
@@ -104,6 +108,13 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/hash/route
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/hash/eco
 	$(call top_run,5_2_eco,$(call top_openroad,eco))
 
+# Second routing pass, on the ECO's repaired database
+$(TOP_DIR)/5_3_global_route.odb: $(TOP_DIR)/hash/global_reroute
+	$(call top_run,5_3_global_route,ROUTE_FROM=5_2_eco ROUTE_TO=5_3_global_route $(call top_openroad,route_global))
+
+$(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/hash/reroute
+	$(call top_run,5_4_route,ROUTE_FROM=5_3_global_route ROUTE_TO=5_4_route $(call top_openroad,route_detail))
+
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish
 	$(call top_run,6_final,$(call top_openroad,finish))
 
@@ -119,7 +130,7 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 	$(call check_floorplan,cae_top,$<,M7)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-cts top-global-route \
-	top-route top-eco top-finish check-floorplan-tile check-floorplan-top FORCE
+	top-route top-eco top-reroute top-finish check-floorplan-tile check-floorplan-top FORCE
 FORCE:
 
 top: top-finish
@@ -132,6 +143,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
+top-reroute: $(TOP_DIR)/5_4_route.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Placed-tile abstract, one corner a session

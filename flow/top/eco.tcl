@@ -21,54 +21,32 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/ec
 puts "eco: before repair, [count_violations $build_dir/reports/eco_before.rpt] slew or capacitance violations (reports/eco_before.rpt)"
 report_stage 5_2_eco_before_repair
 
-# Note every cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair slew, capacitance and hold
 # Hold is repaired at SS and FF even where that costs setup on the failing
-# paths, with the share of hold buffers lifted as at the tree.
+# paths, with the share of hold buffers lifted as at the tree. Setup is not
+# repaired here. At placement the resizer took the worst slack from -545 to
+# -351 ps and stopped there, on paths that cross 700 um of spine between
+# distant units, which only more register stages shorten (runs/top_route.rst).
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 100
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
-# Reroute every net of a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
+# Take up every signal wire
+# The incremental global router, asked for the 19,882 nets of the new, resized
+# and moved cells, had not finished after 20 minutes on the routed top, so the
+# repaired top is routed again as a whole in the next two stages, with the
+# same settings as the first pass.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr removed
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-# The router takes one iteration here too, as in detailed routing.
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -save_guide_updates -verbose 1 \
-    -droute_end_iter 0
-check_antennas -report_file $build_dir/reports/eco_antenna.rpt
-save_stage 5_2_eco
-
-# Time with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_after.rpt
-puts "eco: after repair, [count_violations $build_dir/reports/eco_after.rpt] slew or capacitance violations (reports/eco_after.rpt)"
+puts "eco: took up the wires of $removed nets"
 report_stage 5_2_eco
+save_stage 5_2_eco

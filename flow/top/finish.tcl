@@ -3,7 +3,7 @@
 source [file dirname [info script]]/open.tcl
 
 set ::clock_tree_built 1
-open_top_stage 5_2_eco {SS FF}
+open_top_stage 5_4_route {SS FF}
 
 # Fill the rows
 filler_placement $fill_cells

@@ -2,8 +2,12 @@
 
 source [file dirname [info script]]/open.tcl
 
+# The first pass routes the tree (4_cts to 5_1_global_route), the second the
+# ECO's repaired database (5_2_eco to 5_3_global_route).
+set from_stage [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "4_cts"}]
+set to_stage [expr {[info exists ::env(ROUTE_TO)] ? $::env(ROUTE_TO) : "5_1_global_route"}]
 set ::clock_tree_built 1
-open_top_stage 4_cts {SS FF}
+open_top_stage $from_stage {SS FF}
 
 # Pin access and parts of global routing run in parallel: eight threads
 # took pin access from 19 to about 10 minutes, and the rest of the machine
@@ -23,7 +27,7 @@ pin_access
 # that detailed routing and sign-off show every class of violation; the
 # overflow stands in the stage report and in sign-off's routing check.
 global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+    -congestion_report_file $build_dir/reports/${to_stage}_congestion.rpt -verbose
 # Repair is left to the ECO on the routed database
 # Every repeater that the resizer adds is routed again through the whole
 # grid's overflow count, about 2 s a buffer on the top: repair_design took
@@ -34,8 +38,8 @@ global_route -congestion_iterations 50 -allow_congestion \
 # Repair antennas with diodes on the routed guides
 repair_antennas -iterations 3
 check_placement -verbose
-check_antennas -report_file $build_dir/reports/antenna_global.rpt
+check_antennas -report_file $build_dir/reports/${to_stage}_antenna.rpt
 
 estimate_parasitics -global_routing
-report_stage 5_1_global_route
-save_stage 5_1_global_route
+report_stage $to_stage
+save_stage $to_stage
