@@ -14,14 +14,18 @@ open_top_stage $from_stage {SS FF}
 set_thread_count 12
 
 # Route
-# The router's first iteration on the top takes about an hour and left
-# 35,968 violations, and its second had reached 30% after 23 minutes with
-# 27,376, so a whole run does not fit in a working day. The router stops
-# after its first iteration (iteration 0, the last that -droute_end_iter
-# allows) until the violations are brought down where they arise, and the
-# routed database carries what is left into sign-off.
+# The first pass only gives the ECO its extracted parasitics, so the router
+# stops after its first iteration there (iteration 0, the last that
+# -droute_end_iter allows), which takes about an hour on the top and left
+# 35,968 violations. The second pass, on the repaired top, runs until the
+# router ends by itself: on the tile, iterations 1 to 3 took the violations
+# from 12,167 to 29 in 46 minutes.
+set bound {}
+if {$to_stage eq "5_route"} {
+    set bound {-droute_end_iter 0}
+}
 detailed_route -output_drc $build_dir/reports/${to_stage}_drc.rpt -save_guide_updates -verbose 1 \
-    -droute_end_iter 0
+    {*}$bound
 check_antennas -report_file $build_dir/reports/${to_stage}_antenna.rpt
 save_stage $to_stage
 
