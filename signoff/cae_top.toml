@@ -51,3 +51,14 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["capture", "shift"]
 reason = "test_mode bypasses the reset synchronizers, so the reset ports drive the resets directly"
+
+# AXI4-Lite ports that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "every register is a 32-bit word, so address bits 1:0 are ignored, and the protection attributes do not change any access (interface document, port table)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "the slave answers OKAY (0) or, for a command pushed into a full queue, SLVERR (2) on writes and OKAY on every read, so these bits are always zero"
