@@ -423,10 +423,14 @@ Drain latency is counted from the edge that samples ``drain_valid`` high with
    * - 8
      - centre merge
    * - 9
+     - result register at the east edge, ahead of the result FIFO
+   * - 10
      - ``m_res_data`` register at the east edge
 
-Nine cycles are planned against the limit of 12, and every tile takes the same
-number of stages.
+Ten cycles are used against the limit of 12, and every tile takes the same
+number of stages. The result register takes one of the three spare cycles for
+the hop from the centre merge to the east edge, which the routed top could not
+cover in one cycle together with the result FIFO's write selects.
 
 Clocks, resets and modes
 ------------------------

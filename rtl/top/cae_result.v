@@ -12,7 +12,9 @@ module cae_result (
     output wire         beat_leave
 );
 
-    reg out_valid;
+    reg         out_valid;
+    reg         arrived_valid;
+    reg [127:0] arrived_data;
 
     wire output_clk;
 
@@ -22,20 +24,32 @@ module cae_result (
     wire load = ~out_valid | beat_leave;
     wire bypass = load & empty;
 
+    // Register the beat at the east edge
+    // The centre merge is 700 um away, and the hop alone fills a cycle, so
+    // the FIFO's write selects and clock gates start from this register.
+    always @(posedge clk) begin
+        if (rst) begin
+            arrived_valid <= 1'b0;
+        end else begin
+            arrived_valid <= beat_valid;
+        end
+        arrived_data <= beat_data;
+    end
+
     assign m_res_valid = out_valid & ~rst;
     assign beat_leave = m_res_valid & m_res_ready;
 
-    // Nine entries and the output register cover the ten-cycle credit loop
+    // Ten entries and the output register cover the eleven-cycle credit loop
     cae_fifo #(
         .WIDTH(128),
-        .DEPTH(9),
+        .DEPTH(10),
         .INDEX_BITS(4)
     ) result_fifo (
         .clk(clk),
         .rst(rst),
         .scan_en(scan_en),
-        .push(beat_valid & ~bypass),
-        .push_data(beat_data),
+        .push(arrived_valid & ~bypass),
+        .push_data(arrived_data),
         .pop(load & ~empty),
         .head(head),
         .empty(empty),
@@ -46,7 +60,7 @@ module cae_result (
         if (rst) begin
             out_valid <= 1'b0;
         end else if (load) begin
-            out_valid <= ~empty | beat_valid;
+            out_valid <= ~empty | arrived_valid;
         end
     end
 
@@ -58,7 +72,7 @@ module cae_result (
     );
 
     always @(posedge output_clk) begin
-        m_res_data <= empty ? beat_data : head;
+        m_res_data <= empty ? arrived_data : head;
     end
 
 endmodule

@@ -530,7 +530,7 @@ module cae_top (
     wire       beat_leave;
 
     cae_drain #(
-        .CREDITS(10)
+        .CREDITS(11)
     ) drain (
         .clk(clk),
         .rst(drain_rst),
@@ -619,7 +619,8 @@ module cae_top (
                 .col_valid(col_valid[tile]),
                 .test_mode(test_mode),
                 .scan_en(scan_en),
-                .scan_in(scan_in[2 * tile +: 2]),
+                // Chain inputs held low outside shift, as after scan insertion
+                .scan_in(scan_in[2 * tile +: 2] & {2{scan_en}}),
                 .scan_out(scan_out[2 * tile +: 2])
             );
         end
