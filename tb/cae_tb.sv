@@ -39,7 +39,7 @@ module cae_tb;
   localparam int OP_CLEAR = 12;
 
   // Drain latency in stages, and its limit
-  localparam int DRAIN_LATENCY = 9;
+  localparam int DRAIN_LATENCY = 10;
   localparam int DRAIN_LIMIT = 12;
 
   // A ready that rises at the fourth edge after a release is sampled high at the fifth
@@ -307,6 +307,9 @@ module cae_tb;
   int hold_left = 0;
   bit long_hold_taken = 1'b0;
   bit long_hold_active = 1'b0;
+  int drains_in_hold = 0;
+  bit credits_ran_out = 1'b0;
+  int outstanding_at_stop = -1;
   int burst_left = 0;
   int unsigned ready_random = 32'h1234_5678;
 
@@ -348,6 +351,19 @@ module cae_tb;
       if (!m_res_ready) drains_while_held <= drains_while_held + 1;
     end
     if (long_hold_active && !drain_ready) drain_ready_low_while_held <= drain_ready_low_while_held + 1;
+
+    // Check drains against the credits in the long hold
+    // No beat leaves while the hold lasts, so a drain accepted after drain_ready has fallen
+    // with a drain offered would need room that the result FIFO does not have.
+    if (long_hold_active && drain_valid && drain_ready) begin
+      if (credits_ran_out) fail("drain accepted in the long hold after drain_ready fell, before any beat left");
+      drains_in_hold <= drains_in_hold + 1;
+    end
+    if (long_hold_active && drain_valid && !drain_ready && !credits_ran_out) begin
+      credits_ran_out <= 1'b1;
+      outstanding_at_stop <= pending.size();
+      $display("cycle %0d: drain_ready fell in the long hold with %0d beats outstanding", cycle, pending.size());
+    end
 
     // Check result beats in request order
     if (m_res_valid && m_res_ready && rst_n) begin
@@ -1185,6 +1201,11 @@ module cae_tb;
     $display("stalls: %0d drains accepted while m_res_ready was low, drain_ready low for %0d cycles of the long hold",
              drains_while_held, drain_ready_low_while_held);
     if (!long_hold_taken) fail("the 40-cycle hold of the result port never happened");
+
+    // Check the hold ran the result FIFO out of credits
+    $display("stalls: %0d drains accepted in the long hold, %0d beats outstanding when drain_ready fell", drains_in_hold, outstanding_at_stop);
+    if (drains_in_hold == 0) fail("no drain was accepted while the long hold kept m_res_ready low");
+    if (!credits_ran_out) fail("drain_ready never fell on spent credits while the long hold kept m_res_ready low");
   endtask
 
   // Drain latency of every tile
