@@ -349,6 +349,11 @@ set gates 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction chain]} continue
     set port_net [$bterm getNet]
+    # Skip the tiles' chain inputs, which the RTL already gates
+    if {$direction eq "in"} {
+        set loads [lmap iterm [$port_net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[llength $loads] && [lsearch -not -glob $loads AND2*] < 0} continue
+    }
     set gate [odb::dbInst_create $block $gate_master scan_${direction}_gate_$chain]
     set gated_net [odb::dbNet_create $block scan_${direction}_gated_$chain]
     if {$direction eq "in"} {
