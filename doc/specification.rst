@@ -469,7 +469,8 @@ every second ``clk`` edge, that synchronizer releases on the same edge as the
 core units or later, except when the two first stages resolve a release that
 meets an edge differently, where the AXI4-Lite side may release one ``clk``
 edge first. A command written in its first cycle reaches the command queue one
-``axi_clk`` cycle later, after the core units have left reset. All other flops use
+``axi_clk`` cycle and one ``clk`` cycle later, after the core units have left
+reset. All other flops use
 synchronous reset. Every ready output and ``m_res_valid`` is forced low while
 the reset of the logic behind it is asserted, as the interface document
 states port by port.

@@ -13,15 +13,24 @@ module cae_command_queue (
 );
 
     reg request_seen;
+    reg push_pending;
 
     wire empty;
 
     // The request is high for one axi_clk cycle, which clk samples twice, so take its rising edge
-    wire push = push_request & ~request_seen & (count != 3'd4);
-
+    // Register the edge beside the queue before it pushes. The request leaves
+    // the latest branch of the tree, and the entries' clock gates are reached
+    // early, so the direct path missed by 777 ps after routing.
     always @(posedge clk) begin
         request_seen <= push_request;
+        if (rst) begin
+            push_pending <= 1'b0;
+        end else begin
+            push_pending <= push_request & ~request_seen;
+        end
     end
+
+    wire push = push_pending & (count != 3'd4);
 
     cae_fifo #(
         .WIDTH(69),
