@@ -22,7 +22,6 @@ module cae_result (
     wire         empty;
 
     wire load = ~out_valid | beat_leave;
-    wire bypass = load & empty;
 
     // Register the beat at the east edge
     // The centre merge is 700 um away, and the hop alone fills a cycle, so
@@ -40,6 +39,9 @@ module cae_result (
     assign beat_leave = m_res_valid & m_res_ready;
 
     // Ten entries and the output register cover the eleven-cycle credit loop
+    // Every beat is written, and a beat that goes straight to the output
+    // register is popped in the same cycle, so the entries' clock gates never
+    // wait for m_res_ready.
     cae_fifo #(
         .WIDTH(128),
         .DEPTH(10),
@@ -48,9 +50,9 @@ module cae_result (
         .clk(clk),
         .rst(rst),
         .scan_en(scan_en),
-        .push(arrived_valid & ~bypass),
+        .push(arrived_valid),
         .push_data(arrived_data),
-        .pop(load & ~empty),
+        .pop(load & (~empty | arrived_valid)),
         .head(head),
         .empty(empty),
         .count()
