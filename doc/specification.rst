@@ -423,10 +423,14 @@ Drain latency is counted from the edge that samples ``drain_valid`` high with
    * - 8
      - centre merge
    * - 9
+     - result register at the east edge, ahead of the result FIFO
+   * - 10
      - ``m_res_data`` register at the east edge
 
-Nine cycles are planned against the limit of 12, and every tile takes the same
-number of stages.
+Ten cycles are used against the limit of 12, and every tile takes the same
+number of stages. The result register takes one of the three spare cycles for
+the hop from the centre merge to the east edge, which the routed top could not
+cover in one cycle together with the result FIFO's write selects.
 
 Clocks, resets and modes
 ------------------------
@@ -465,7 +469,8 @@ every second ``clk`` edge, that synchronizer releases on the same edge as the
 core units or later, except when the two first stages resolve a release that
 meets an edge differently, where the AXI4-Lite side may release one ``clk``
 edge first. A command written in its first cycle reaches the command queue one
-``axi_clk`` cycle later, after the core units have left reset. All other flops use
+``axi_clk`` cycle and one ``clk`` cycle later, after the core units have left
+reset. All other flops use
 synchronous reset. Every ready output and ``m_res_valid`` is forced low while
 the reset of the logic behind it is asserted, as the interface document
 states port by port.
