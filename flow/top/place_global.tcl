@@ -205,67 +205,12 @@ dict for {fence_name registers} $members {
         set frontier $next
     }
 }
-# Find the one fence, if any, whose registers alone drive a gate
-# A FIFO's read multiplexer feeds only the stage it serves, so it joined
-# that stage's fence: the weight FIFO's head was selected at the spine
-# centre, and its read index ran 650 um there and back within one cycle
-# (-354 ps at placement). Such a gate now stays with its source fence.
-set source_of {}
-proc source_fence {gate depth} {
-    global source_of fenced sequential_pattern
-    set name [$gate getName]
-    if {[dict exists $source_of $name]} {
-        return [dict get $source_of $name]
-    }
-    set source ""
-    set pure 1
-    foreach input [$gate getITerms] {
-        if {![$input isInputSignal]} continue
-        set net [$input getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            set pure 0
-            break
-        }
-        set driver_inst [$driver getInst]
-        set driver_master [$driver_inst getMaster]
-        if {[dict exists $fenced [$driver_inst getName]]} {
-            set from [dict get $fenced [$driver_inst getName]]
-        } elseif {[string match TIE* [$driver_master getName]]} {
-            continue
-        } elseif {$depth > 0 && ![$driver_master isBlock] && ![regexp $sequential_pattern [$driver_master getName]]} {
-            set from [source_fence $driver_inst [expr {$depth - 1}]]
-        } else {
-            set from ""
-        }
-        if {$from eq "" || ($source ne "" && $from ne $source)} {
-            set pure 0
-            break
-        }
-        set source $from
-    }
-    if {!$pure} {
-        set source ""
-    }
-    dict set source_of $name $source
-    return $source
-}
-
 set cone_counts {}
 set shared 0
-set sourced 0
 dict for {fence_name registers} $members {
     dict set cone_counts $fence_name 0
 }
 dict for {name fence_names} $reached {
-    set source [source_fence [dict get $gate_by_name $name] 6]
-    if {$source ne "" && $source ni $fence_names} {
-        dict lappend members $source [dict get $gate_by_name $name]
-        dict incr cone_counts $source
-        incr sourced
-        continue
-    }
     if {[llength $fence_names] == 1} {
         set fence_name [lindex $fence_names 0]
         dict lappend members $fence_name [dict get $gate_by_name $name]
@@ -300,7 +245,6 @@ dict for {name fence_names} $reached {
         }
     }
 }
-puts "place: $sourced gates join the fence that alone drives them"
 puts "place: $shared gates feed more than one fence and join none"
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
