@@ -238,3 +238,33 @@ record of each run that decided something is in this folder.
      - 0
      - 35,968 router violations; DRC deck not run
      - 13,009
+   * - top_route (ECO, second global routing)
+     - top
+     - 000fcd2, flow 2026f32
+     - ECO repair on extracted parasitics, then global routing of the whole repaired top
+     - -777 (routing estimate, after the ECO)
+     - -359.1
+     - -16.1 (routing estimate; +10.0 on the ECO's extracted view)
+     - 0 after 12 extra iterations
+     - 45,963 after the first iteration; stopped in the second
+     - 13,506
+   * - top_retimed (placement and tree)
+     - top
+     - 56d4010, flow e968919
+     - placement, tree, hold repair
+     - -354 placed, -417 after the tree
+     - -7.4 placed, -37.9 after the tree
+     - +5.9 after 8,880 hold buffers
+     - not routed
+     - not routed
+     - 13,017
+   * - top_retimed (fence rule, taken back)
+     - top
+     - a8ce244, flow a67d1fa
+     - placement
+     - -963
+     - -251.3
+     - +12.1
+     - not routed
+     - not routed
+     - 11,812

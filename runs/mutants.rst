@@ -66,3 +66,9 @@ against the specification. None has been proved by an equivalence run.
        outlast the tile reset. The interface does not yet say whether an
        operation in flight at a core reset completes, so no check can be
        written from it.
+
+With the RTL and testbench of ``a67d1fa`` (the retimed result path and
+command push) the draw moves by one mutant in the input memory: the top
+again catches 27 of 30 and 18 of 20, and its survivors are the same five
+mutants, the input memory's now numbered 7 instead of 6 (run
+``signoff run signoff/cae_top.toml --only design,bench,coverage,mutants``).

@@ -205,7 +205,59 @@ router for each buffer, so its repair took minutes::
     eco: 19882 nets to route again
 
 Hold reads +10.0 ps on the resizer's own estimate after repair. The
-incremental global routing of the touched nets had run for more than 20
-minutes without finishing. The ECO's detailed routing of the 19,882 touched nets, the extraction after it,
-fill, GDS and the full sign-off run had not finished when this record was
-written.
+incremental global routing of the touched nets then ran for more than 20
+minutes without finishing and was stopped.
+
+ECO and the second routing pass
+-------------------------------
+
+From ``2026f32`` the ECO stage repairs as above, takes up every signal wire
+and saves ``5_2_eco``, and the same global and detailed routing scripts
+route the repaired top again as a whole (``5_3_global_route``,
+``5_4_route``). The repair took 4 minutes of the 246-second stage::
+
+    eco: took up the wires of 72429 nets
+    report: stage 5_2_eco
+    report: cells 73648, area 13505.9 um2, utilization 4.2% of 323891.3 um2
+    report: hold WNS 10.0 ps
+
+Global routing of the repaired top needed 12 extra iterations instead of 8
+and ended with no overflow after 20 minutes::
+
+    M2             4780990       1941323           40.61%             0 /  0 /  0
+    Total         25026494       5749709           22.97%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:20:28
+    report: setup WNS -777.4 ps, TNS -359050.4 ps
+    report: hold WNS -16.1 ps
+
+The worst path is now the AXI4-Lite push request into the command queue's
+clock gates (-777 ps against -284 ps after the tree). The request leaves an
+``axi_clk`` register on the latest branch of the tree and the gates are
+reached early. What the ECO added to this path has not been read. The centre merge to the result
+FIFO follows at -436 ps, the sequencer's read address to the east ring
+wrappers at -422 ps and the sequencer's state to the activation buffer at
+the west end at -413 ps.
+
+From ``3df4e79`` the second pass's detailed routing runs every iteration,
+since on the tile iterations 1 to 3 took the router from 12,167 violations
+to 29 in 46 minutes; the first pass, which only gives the ECO its
+parasitics, stays at iteration 0.
+
+The second pass's detailed routing (12 threads) ended its first iteration
+with more violations than the first pass, on 6,747 more cells::
+
+    Completing 100% with 39080 violations.
+    [INFO DRT-0199]   Number of violations = 45963.
+    [INFO DRT-0267] cpu time = 10:49:22, elapsed time = 01:01:35, memory = 19348.47 (MB), peak = 23347.27 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 20% with 38451 violations.
+        elapsed time = 00:18:01, memory = 22676.72 (MB).
+
+At 90 minutes an iteration, three or four more iterations would have run
+past the end of the working session, and the router's 23 GB left too
+little memory for the sign-off groups of the first routed top. It was
+stopped there, and no ``5_4_route.odb`` was saved. Before the router can
+finish within a session its work has to fall: the 15,237 hold buffers of
+the tree and the ECO stand in the spine, and the first iteration spends its
+hour on the spine logic. The retimed RTL (``runs/top_retimed.rst``) needs
+8,880 hold buffers at the tree instead of 9,943.

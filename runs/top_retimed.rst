@@ -1,0 +1,122 @@
+Top with the retimed result path
+================================
+
+The routed top of ``000fcd2`` missed setup on a few long hops of the spine
+(``runs/top_route.rst``). These RTL and placement changes answer the worst
+of them. Figures are at SS in ``func`` with the placement estimate, hold
+at FF, from each stage's report.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason from the reports
+   * - ``5084b3f``
+     - A result register at the east edge takes the beat from the centre
+       merge. The result FIFO grows to ten entries and the drain port to
+       eleven credits for the longer credit loop, and the drain latency
+       becomes ten cycles of the twelve allowed.
+     - ``collect.data`` reached the FIFO's entries 700 um away in one cycle
+       (-660 ps extracted after the first routing iteration, -95 ns of the
+       TNS after the tree on 1,061 endpoints), and ``collect.valid`` drove
+       the entries' clock gates (-360 ps after the tree).
+   * - ``5084b3f``
+     - The tiles' scan inputs are held low outside shift in the RTL, and
+       placement leaves such ports ungated (``e968919``).
+     - Equivalence and the RTL check of the first routed top found the 32
+       tile scan inputs different from the synthesized netlist, because the
+       flow had added the gates after synthesis.
+   * - ``56d4010``
+     - The command queue registers the push request's edge and pushes one
+       ``clk`` cycle later.
+     - The push request left an ``axi_clk`` register on the latest branch of
+       the tree for the queue's clock gates (-284 ps after the tree, -777 ps
+       after the ECO and the second global routing).
+   * - ``a8ce244``
+     - Every result beat is written into the FIFO, and a beat that goes
+       straight to the output register is popped in the same cycle.
+     - After the tree on ``56d4010`` the worst paths ran from the
+       ``m_res_ready`` port into the entries' clock gates (-417 ps), since
+       the bypass decided whether a beat was written.
+   * - ``a67d1fa``
+     - A gate that the registers of one fence alone drive is fenced with
+       them for global placement.
+     - The weight FIFO's read multiplexer fed only the broadcast root and
+       was fenced at the centre, so the read index ran 650 um there and
+       back in one cycle (-354 ps at placement on ``56d4010``); the
+       activation buffer's index did the same (-237 ps).
+
+The testbench passes every run after each change. The stalls run now also
+fails unless ``drain_ready`` falls on spent credits while ``m_res_ready`` is
+held low, and it fails on a lost beat when the FIFO is one entry short of
+the credits (a copy of the RTL with nine entries, not kept). On ``56d4010``
+the function checks of sign-off (design, bench, coverage, mutants) pass.
+
+Placement and tree of 56d4010
+-----------------------------
+
+Flow of ``e968919`` on the RTL of ``56d4010``::
+
+    report: stage 3_place
+    report: cells 55177, area 11999.0 um2, utilization 3.7% of 323891.3 um2
+    report: setup WNS -354.2 ps, TNS -7353.1 ps
+
+    cts: 72 branches from 894.2 to 918.9 ps after balancing
+    [INFO RSZ-0046] Found 2855 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8880 hold buffers.
+    report: cells 65983, area 13016.8 um2, utilization 4.0% of 323891.3 um2
+    report: setup WNS -417.1 ps, TNS -37927.7 ps
+    report: hold WNS 5.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 000fcd2 (flow 84c0f99)
+     - 56d4010 (flow e968919)
+   * - Placed WNS / TNS
+     - -357.4 ps / -9.2 ns
+     - -354.2 ps / -7.4 ns
+   * - After the tree, WNS / TNS
+     - -359.9 ps / -136.4 ns
+     - -417.1 ps / -37.9 ns
+   * - Hold buffers at the tree
+     - 9,943
+     - 8,880
+
+The result FIFO's data paths are gone from the worst list. After the tree
+the worst are ``m_res_ready`` into the entries' clock gates (-417 ps, fixed
+in ``a8ce244``), the weight FIFO's read index (-357 ps) and the activation
+buffer's (-235 ps), both fixed in placement by ``a67d1fa``, and the
+sequencer's ring read into the east ring wrappers (-186 ps).
+The read index path at placement, with the places of its buffers::
+
+    weight_fifo.read_index[1]_reg   x =  53.5 um
+    wire8328 (BUFx16f)              x = 420.9 um   +243.7 ps
+    _29827_  (10 loads, head mux)   x = 682.5 um
+    wire793  (BUFx16f)              x = 310.9 um   +246.5 ps
+    _48483_  (next read index)      x =  55.1 um
+    weight_fifo.read_index[2]_reg/D                1241.6 ps arrival
+
+Fence rule taken back
+---------------------
+
+With ``a67d1fa`` on the RTL of ``a8ce244``, 2,390 gates joined the fence
+that alone drives them, among them 1,250 more in the west end. The weight
+FIFO's read multiplexer then stood beside its entries, but its head ran
+650 um to the broadcast root on 128 nets driven by the multiplexer's own
+gates, and repair after placement left the top far worse::
+
+    place: 2390 gates join the fence that alone drives them
+    report: setup WNS -962.7 ps, TNS -251267.6 ps
+    report:   -962.7   1810.9  weight_fifo.read_index[1]_reg/QN -> broadcast.root_sc[118]_reg/D
+
+Before, the read index crossed the spine on a few strongly buffered nets
+and the multiplexer sat at the centre (-354 ps, TNS -7.4 ns). The rule was
+taken back in ``7e2b858``. The loop needs a register on the FIFO's head at
+the west end, or the FIFO at the centre, which changes the weight path's
+credit loop and has not been tried.

@@ -1,0 +1,50 @@
+Sign-off of the first routed top
+================================
+
+The first routed top (RTL ``000fcd2``, flow ``004de8d``: detailed routing
+stopped after iteration 0 with 35,968 router violations, no ECO) was taken
+to GDS by the finish stage of ``2026f32`` in a build folder of its own,
+with ``5_route.odb`` in place of the ``5_4_route.odb`` that the finish
+reads. Fill, extraction and the GDS took 8 minutes::
+
+    report: cells 66901, area 13009.2 um2, utilization 4.0% of 323891.3 um2
+    report: setup WNS -659.9 ps, TNS -658123.5 ps
+    report: hold WNS -165.7 ps
+    [INFO] No orphan cells in the final layout
+
+``signoff run`` read this database through a copy of
+``signoff/cae_top.toml`` whose ``[files]`` named that folder. The second
+routing pass ran beside it, and its router took 23 GB, so the sign-off
+groups ran one or two at a time; two runs were stopped to keep the router's
+memory (the first while DRC split the GDS at 23 GB, and the timing and
+power run, killed at 3 GB of free memory).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s, from the start of its run)
+   * - lock, size, design, bench, coverage, mutants
+     - pass
+     - 0 to 1,014
+   * - gatesim
+     - pass (its pending row is to be removed)
+     - 480
+   * - structure
+     - three constant AXI4-Lite response bits and ten unread address and
+       protection inputs; passes with them listed (``9b03bc3``)
+     - 228, 151
+   * - equiv, rtl
+     - fail only on the 32 tile scan inputs, which the flow gated with
+       ``scan_en`` after synthesis; the RTL gates them from ``5084b3f``
+     - 438, 1,788
+   * - antenna
+     - pass (the kit has no antenna rules)
+     - 489
+   * - crossings, placement, grid
+     - pass
+     - 682, 1,391, 2,340
+   * - macros
+     - pass
+     - 3,307

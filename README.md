@@ -14,15 +14,23 @@ eight 256 x 128 SRAMs.
 
 The design is **not signed off** as a whole. The tile (`cae_tile`) is: its
 full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`).
-The RTL passes its testbench, coverage and mutant checks at both levels. The
-top's first full pass (flow of `004de8d`) is routed: with the SRAMs on the
-M4 track grid and the router's margin at 0.15, global routing of the treed
-top ended with no overflow, and detailed routing, bounded to its first
-iteration, left 35,968 router violations, three quarters of them in the
-dense fenced spine logic. With extracted parasitics, before the ECO's
-repair, setup is -660 ps (TNS -658.1 ns) and hold -165.7 ps. The ECO
-repaired slew and hold (1,453 and 5,294 buffers) but its routing has not
-finished, and the top has no GDS or full sign-off run yet.
+The RTL passes its testbench, coverage and mutant checks at both levels.
+
+The top's first full pass (RTL `000fcd2`, flow `004de8d`) is routed with
+detailed routing stopped after its first iteration, which left 35,968 router
+violations, and it was taken to GDS by the finish stage in a build folder of
+its own. The sign-off groups run on that GDS so far are in
+`runs/top_signoff.rst`: the function checks, gate simulation, structure,
+crossings, placement, grid, macros and antennas pass, equivalence fails only
+on the 32 tile scan inputs, and the routing, timing, power, IR drop, DRC and
+LVS checks of the top have not finished. The ECO (slew, capacitance and hold
+on extracted parasitics) and a second routing pass run from `2026f32`: global
+routing again ends with no overflow, and detailed routing without a bound had
+45,963 violations after its first iteration (62 minutes) and was stopped in
+its second, so the flow has not yet produced the top's final GDS. The RTL at
+the head of `main` (`7e2b858`) adds a result register at the east edge and
+registers the command push (`runs/top_retimed.rst`); it is placed and treed
+but not routed, so every routed figure of the top is of RTL `000fcd2`.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
@@ -32,25 +40,25 @@ RTL and flow that made it.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top: -357 ps placed, -360 ps after the tree, -537 ps with global routing parasitics (84c0f99) and -660 ps extracted after the first routing iteration, before the ECO (004de8d) | runs/tile_place_route.rst, runs/top_route.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -16.4 ps after the tree and 9,943 hold buffers, placement estimate, -105.2 ps with global routing parasitics (84c0f99) and -165.7 ps extracted before the ECO's repair (004de8d) | runs/tile_place_route.rst, runs/top_route.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top (RTL 000fcd2): -357 ps placed, -360 ps after the tree (84c0f99), -660 ps extracted after the first routing iteration (004de8d), -777 ps with global routing parasitics after the ECO (2026f32); RTL 56d4010: -354 ps placed, -417 ps after the tree (e968919) | runs/tile_place_route.rst, runs/top_route.rst, runs/top_retimed.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -16.4 ps after the tree and 9,943 hold buffers, placement estimate, -165.7 ps extracted before the ECO's repair (004de8d), +10.0 ps on the ECO's own view after 5,294 hold buffers and -16.1 ps with global routing parasitics after the ECO (2026f32) | runs/tile_place_route.rst, runs/top_route.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
-| First drain beat at the east port | 12 cycles | 9 for every tile | bench run `drain` |
+| First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 31,830 at synthesis (size check passes); 55,047 placed, 66,901 after the tree (84c0f99) | runs/top_route.rst |
-| SLVT share | 28% | tile: 0.0%; top: 7.0% after the tree (2b6a1f2) | runs/tile_place_route.rst, runs/top_place.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 31,830 at synthesis (size check passes); 55,047 placed, 66,901 after the tree (84c0f99), 73,648 after the ECO (2026f32) | runs/top_route.rst |
+| SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`) | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top: function checks pass; routed with 35,968 router violations, no GDS or full run yet | runs/tile_place_route.rst, runs/top_route.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top: first routed GDS (35,968 router violations), function, logic and layout groups partly run, routing, timing, decks not finished | runs/tile_place_route.rst, runs/top_signoff.rst |
 
-Drain latency measured by the testbench, from the accepting edge to the beat
-on `m_res_data` (`scripts/drain_table.sh`):
+Drain latency measured by the testbench on the RTL of `a8ce244`, from the
+accepting edge to the beat on `m_res_data` (`scripts/drain_table.sh`):
 
 | Tile | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
+| Cycles | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 |
 
 Worst slack of the register file's ports in the routed tile of the flow of
 `d21394f`, before the electrical ECO, which rerouted one softmax net
@@ -79,38 +87,49 @@ LVS, setup and hold in every mode and corner), with its figures recorded in
 
 Open, each listed in `signoff/pending`:
 
-- the top's routing: at the plan's 45 um spine global routing never
-  removed its overflow. On the 64.8 um spine (die 1,509.2 x 217.6 um),
-  with a buffer below each shared tile input, the SRAMs on the M4 track
-  grid and a routing margin of 0.15, global routing ends with no overflow
-  (84c0f99). Detailed routing's first iteration takes about an hour and
-  leaves 35,968 violations, three quarters of them where the fences pack
-  the spine logic at the west end, the centre and the east end, and its
-  second was slower still, so the flow stops the router after one
-  iteration (004de8d) until the violations are brought down where they
-  arise. The ECO, GDS and the top's full sign-off run have not run;
-- the top's setup: fencing each network stage and each end unit with its
-  input logic brought the placed WNS from -1,257 to -343 ps (d16bd2b), but
-  with global routing parasitics the top misses by 537 ps with a TNS of
-  -411.6 ns (84c0f99). The worst hops cross half the die in one cycle: the
-  centre merge to the result FIFO at the east end (-95 ns of the TNS after
-  the tree, on 1,061 endpoints), the sequencer's read address to the east
-  ring wrappers, and the ring reads to the root. The plan keeps three spare
-  drain cycles as the margin for retimed hops. The clock gates' enables lose
-  the delay of the tree below each gate (about 240 ps), and the weight
-  FIFO's read index loop misses by 356 ps;
+- the top's detailed routing: global routing ends with no overflow on the
+  64.8 um spine (84c0f99, and again after the ECO in 2026f32), but the
+  router's first iteration takes about an hour and leaves 36,000 to 46,000
+  violations, three quarters of them in the spine logic, and its second
+  iteration runs at about 90 minutes. The second pass (ECO, then the whole
+  top routed again without a bound on the router) was stopped in that
+  second iteration, so `make top` has not yet produced the final GDS;
+- the top's sign-off: on the first routed top, finished to GDS from the
+  first pass, the routing, timing, power, IR drop, DRC and LVS checks have
+  not finished (`runs/top_signoff.rst`). Each group took 5 to 55 minutes,
+  and the DRC check had reached 23 GB of memory when it was stopped;
+- the top's setup: with extracted parasitics the first routed top misses by
+  660 ps (TNS -658.1 ns, 004de8d), and after the ECO the routing estimate
+  gives -777 ps (2026f32). The RTL of `a8ce244` answers the worst hops: a
+  result register at the east edge (drain latency ten cycles of the twelve
+  allowed), every result beat written so that the FIFO's clock gates do not
+  wait for `m_res_ready`, and the command push registered beside the queue.
+  On `56d4010` the TNS after the tree fell from -136.4 to -37.9 ns. Still
+  open are the weight FIFO's and the activation buffer's read index loops
+  (-357 and -235 ps after the tree), whose read multiplexers sit at the
+  centre beside the root while the indexes sit at the west end, and the
+  sequencer's ring reads to the east (-186 ps). Fencing the multiplexers at
+  the west end made the FIFO's head the worst path (-963 ps) and was taken
+  back;
 - the top's clock: about 900 ps of insertion on the own trunk, with some
   50 ps of derate between neighbouring branches that hold repair pays for in
-  buffers (9,943 in the flow of 84c0f99);
+  buffers (9,943 at the tree and 5,294 more in the ECO on `000fcd2`, 8,880
+  at the tree on `56d4010`);
 - flat timing across both levels, which needs the top's final netlist and
-  parasitics.
+  parasitics; the scan shift simulation passes on the first routed top's
+  netlist (36 chains, 72 checks).
 
 ## RTL freeze
 
-RTL freeze is declared with the RTL of commit `000fcd2`, which every run
-above used (the tile's RTL is unchanged since `1399c7f`). From here on an RTL
+RTL freeze is declared with the RTL of commit `000fcd2`, which every routed
+run above used (the tile's RTL is unchanged since `1399c7f`). From here on an RTL
 change needs a reason from a report, a review finding or a failing test, named
-in its commit. Coverage runs in CI at both levels. Measured at freeze:
+in its commit. Coverage runs in CI at both levels. Since freeze the top's RTL
+has changed three times, each for paths of the routed top: the result
+register at the east edge and the tile scan inputs gated in the RTL
+(`5084b3f`), the command push registered beside the queue (`56d4010`) and
+every result beat written into the FIFO (`a8ce244`), with their reasons in
+`runs/top_retimed.rst`. Measured at freeze:
 
 | Level | Die | Cell area | Utilization |
 |---|---|---|---|
