@@ -123,7 +123,10 @@ folder and the README, or says that the run has not been made.
        2b6a1f2, runs/top_place.rst). With the router's margin at 0.15
        instead of 0.25 it removed all overflow in 8 extra iterations
        (flow of 84c0f99, runs/top_route.rst); detailed routing then left
-       35,968 violations after its first iteration
+       35,968 violations after its first iteration. After the ECO, global
+       routing of the repaired top again ended with no overflow, in 12
+       extra iterations (flow of 2026f32), and detailed routing left 45,963
+       after its first iteration
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -143,7 +146,10 @@ folder and the README, or says that the run has not been made.
        check reads from the synthesised netlist; 55,471 placed and 64,620
        after the tree with 7,223 hold buffers on the 64.8 um spine (flow of
        2b6a1f2); 55,047 placed and 66,901 after the tree with 9,943 hold
-       buffers (flow of 84c0f99)
+       buffers (flow of 84c0f99), and 73,648 after the ECO's 1,453 slew and
+       5,294 hold buffers (flow of 2026f32); on the RTL of 56d4010, 55,177
+       placed and 65,983 after the tree with 8,880 hold buffers
+       (runs/top_retimed.rst)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
@@ -157,7 +163,11 @@ folder and the README, or says that the run has not been made.
        placed, -359.9 ps after the tree and -537.4 ps with global routing
        parasitics before repair; the worst paths there are the sequencer's
        read address to the east ring wrappers and the centre merge to the
-       result FIFO, not SRAM reads (runs/top_route.rst)
+       result FIFO, not SRAM reads (runs/top_route.rst). Extracted after
+       the first routing iteration (004de8d) -659.9 ps, worst the centre
+       merge to the result FIFO; on the RTL of 56d4010 -417.1 ps after the
+       tree, worst the m_res_ready port into the result FIFO's clock gates
+       (runs/top_retimed.rst)
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow
