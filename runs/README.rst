@@ -268,3 +268,13 @@ record of each run that decided something is in this folder.
      - not routed
      - not routed
      - 11,812
+   * - top_retimed (placement and tree)
+     - top
+     - a8ce244, flow 7e2b858
+     - placement, tree, hold repair
+     - -612 placed, -653 after the tree
+     - -35.4 placed, -65.7 after the tree
+     - -11.4 after 8,303 hold buffers
+     - not routed
+     - not routed
+     - 12,998

@@ -120,3 +120,30 @@ and the multiplexer sat at the centre (-354 ps, TNS -7.4 ns). The rule was
 taken back in ``7e2b858``. The loop needs a register on the FIFO's head at
 the west end, or the FIFO at the centre, which changes the weight path's
 credit loop and has not been tried.
+
+Placement and tree of a8ce244
+-----------------------------
+
+The same flow on the RTL of ``a8ce244`` (every result beat written), after
+the rule was taken back::
+
+    report: stage 3_place
+    report: cells 55241, area 12016.3 um2, utilization 3.7% of 323891.3 um2
+    report: setup WNS -612.4 ps, TNS -35375.8 ps
+    [INFO RSZ-0032] Inserted 8303 hold buffers.
+    report: cells 65500, area 12998.0 um2, utilization 4.0% of 323891.3 um2
+    report: setup WNS -653.1 ps, TNS -65723.5 ps
+    report: hold WNS -11.4 ps
+
+The ``m_res_ready`` paths into the FIFO's clock gates are gone from the
+worst list. In their place the sequencer's command register at the centre
+(x = 647.6 um) reaches the activation buffer's count and read index at the
+west end (x = 54.2 um) through 1,457 ps of logic and wire (-653 ps), and
+the sequencer's own step and scale index registers miss by some 300 ps
+from the same register. On ``56d4010`` the activation buffer's paths
+missed by 210 to 235 ps and the sequencer met timing. The two netlists
+differ only in the result path at the east end, so the placement, not the
+RTL, moved these paths; the activation buffer's pop is decided at the
+centre and acted on 600 um away in the same cycle, which leaves no margin
+for such a move. Registering the pop, or deciding it at the west end, is
+the next change to try there.
