@@ -48,3 +48,55 @@ power run, killed at 3 GB of free memory).
    * - macros
      - pass
      - 3,307
+   * - corners, parasitics
+     - pass (one set of RC rules serves the slow and the fast corner)
+     - 3,697
+   * - electrical
+     - 1,892 pins over the slew limit at SS, 636 at TT and 556 at FF (worst
+       0.92 ns against 0.32 ns, on long-wire repeaters), which the ECO
+       repairs before the second routing
+     - 3,694
+   * - slack
+     - fails in every mode, see below
+     - 3,697
+
+Timing with the layout's own parasitics, ``func`` (``capture`` gives the
+same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Endpoints missing setup
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Endpoints missing hold
+   * - SS
+     - -659.9
+     - 2,169 of 28,312
+     - -660.1
+     - -27.8
+     - 50
+   * - TT
+     - -400.6
+     - 1,514
+     - -237.5
+     - -96.3
+     - 257
+   * - FF
+     - -212.4
+     - 703
+     - -35.3
+     - -169.3
+     - 845
+
+The worst setup path at every corner is the centre merge's
+``collect.data`` into the result FIFO's entries, which the RTL of
+``5084b3f`` retimes. The worst hold path at TT and FF runs from the
+AXI4-Lite push request to the command queue's edge register
+(``registers.push_request_reg`` to ``command_queue.request_seen_reg``),
+whose clock paths have not been read. This database had no ECO; the ECO's
+hold repair on the same routing (5,294 buffers) gave +10.0 ps on its own
+view. In ``capture`` the path from ``rst_n`` to ``s_axi_wready``
+misses its output budget by 64 ps.

@@ -19,18 +19,20 @@ The RTL passes its testbench, coverage and mutant checks at both levels.
 The top's first full pass (RTL `000fcd2`, flow `004de8d`) is routed with
 detailed routing stopped after its first iteration, which left 35,968 router
 violations, and it was taken to GDS by the finish stage in a build folder of
-its own. The sign-off groups run on that GDS so far are in
-`runs/top_signoff.rst`: the function checks, gate simulation, structure,
-crossings, placement, grid, macros and antennas pass, equivalence fails only
-on the 32 tile scan inputs, and the routing, timing, power, IR drop, DRC and
-LVS checks of the top have not finished. The ECO (slew, capacitance and hold
-on extracted parasitics) and a second routing pass run from `2026f32`: global
-routing again ends with no overflow, and detailed routing without a bound had
-45,963 violations after its first iteration (62 minutes) and was stopped in
-its second, so the flow has not yet produced the top's final GDS. The RTL at
-the head of `main` (`7e2b858`) adds a result register at the east edge and
-registers the command push (`runs/top_retimed.rst`); it is placed and treed
-but not routed, so every routed figure of the top is of RTL `000fcd2`.
+its own. On that GDS the function checks, gate simulation, structure,
+crossings, placement, grid, macros, antennas, corners and parasitics pass,
+equivalence fails only on the 32 tile scan inputs, setup misses by 660 ps at
+SS and hold by 169 ps at FF, 1,892 pins exceed the slew limit, and the
+routing, power, IR drop, DRC and LVS checks have not finished
+(`runs/top_signoff.rst`). The ECO (slew, capacitance and hold on extracted
+parasitics) and a second routing pass run from `2026f32`: global routing
+again ends with no overflow, and detailed routing without a bound had 45,963
+violations after its first iteration (62 minutes) and was stopped in its
+second, so the flow has not yet produced the top's final GDS. The current
+RTL (`a8ce244`) adds a result register at the east edge, writes every result
+beat and registers the command push (`runs/top_retimed.rst`). It is placed
+and treed but not routed, so every routed figure of the top is of RTL
+`000fcd2`.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
@@ -40,8 +42,8 @@ RTL and flow that made it.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top (RTL 000fcd2): -357 ps placed, -360 ps after the tree (84c0f99), -660 ps extracted after the first routing iteration (004de8d), -777 ps with global routing parasitics after the ECO (2026f32); RTL 56d4010: -354 ps placed, -417 ps after the tree (e968919) | runs/tile_place_route.rst, runs/top_route.rst, runs/top_retimed.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -16.4 ps after the tree and 9,943 hold buffers, placement estimate, -165.7 ps extracted before the ECO's repair (004de8d), +10.0 ps on the ECO's own view after 5,294 hold buffers and -16.1 ps with global routing parasitics after the ECO (2026f32) | runs/tile_place_route.rst, runs/top_route.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top (RTL 000fcd2): -357 ps placed, -360 ps after the tree (84c0f99), -660 ps extracted after the first routing iteration (004de8d), -777 ps with global routing parasitics after the ECO (2026f32); RTL 56d4010: -354 ps placed, -417 ps after the tree (e968919); RTL a8ce244: -612 ps placed, -653 ps after the tree (7e2b858); first routed top at sign-off: -660 ps (runs/top_signoff.rst) | runs/tile_place_route.rst, runs/top_route.rst, runs/top_retimed.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -16.4 ps after the tree and 9,943 hold buffers, placement estimate, -165.7 ps extracted before the ECO's repair (004de8d), +10.0 ps on the ECO's own view after 5,294 hold buffers and -16.1 ps with global routing parasitics after the ECO (2026f32); first routed top at sign-off, no ECO: -169.3 ps at FF | runs/tile_place_route.rst, runs/top_route.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
@@ -104,8 +106,10 @@ Open, each listed in `signoff/pending`:
   result register at the east edge (drain latency ten cycles of the twelve
   allowed), every result beat written so that the FIFO's clock gates do not
   wait for `m_res_ready`, and the command push registered beside the queue.
-  On `56d4010` the TNS after the tree fell from -136.4 to -37.9 ns. Still
-  open are the weight FIFO's and the activation buffer's read index loops
+  On `56d4010` the TNS after the tree fell from -136.4 to -37.9 ns; on
+  `a8ce244` it is -65.7 ns, because the placement moved the sequencer's
+  decision of the activation buffer's pop, made at the centre for a buffer
+  600 um away, to -653 ps. Still open are the weight FIFO's and the activation buffer's read index loops
   (-357 and -235 ps after the tree), whose read multiplexers sit at the
   centre beside the root while the indexes sit at the west end, and the
   sequencer's ring reads to the east (-186 ps). Fencing the multiplexers at
