@@ -100,3 +100,22 @@ whose clock paths have not been read. This database had no ECO; the ECO's
 hold repair on the same routing (5,294 buffers) gave +10.0 ps on its own
 view. In ``capture`` the path from ``rst_n`` to ``s_axi_wready``
 misses its output budget by 64 ps.
+
+The routing check ran the router's rule checker window by window. After two
+hours it had finished three windows and was stopped, to leave memory for
+the flat timing run. Each window held about 5,350 violations::
+
+    tile13.rpt 5359    tile17.rpt 5360    tile21.rpt 5337
+
+    23708 violation type: Lef58EolKeepOut
+    20093 violation type: Short
+     8693 violation type: Metal Spacing
+     5330 violation type: Lef58SpacingEndOfLine
+     3583 violation type: Lef58CutSpacingTable
+
+(counted over every report the check wrote, its sub-windows included).
+Power, IR drop, DRC and LVS were not run on this database: the DRC check
+had reached 23 GB of memory beside the router when it was stopped, and
+there was no later slot with the memory free. The timing group's clocks,
+sdc, constrained and exceptions checks had not reported when this record
+was written.
