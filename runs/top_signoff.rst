@@ -116,6 +116,41 @@ the flat timing run. Each window held about 5,350 violations::
 (counted over every report the check wrote, its sub-windows included).
 Power, IR drop, DRC and LVS were not run on this database: the DRC check
 had reached 23 GB of memory beside the router when it was stopped, and
-there was no later slot with the memory free. The timing group's clocks,
-sdc, constrained and exceptions checks had not reported when this record
-was written.
+there was no later slot with the memory free.
+
+The rest of the timing group, after 88 minutes (one check at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sdc, constrained, exceptions
+     - pass (``rst_n`` and ``axi_rst_n`` are timed by their maximum delay
+       alone)
+   * - clocks
+     - the result port's registers (``m_res_data``) reach 134 ps from the
+       ports' mean arrival at SS, against 47 ps (161 of 451 port
+       registers), and five clock pins in the input memory see 168 ps of
+       slew at TT against 60 ps
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on this top's final netlist and parasitics with
+the signed-off tile's netlist and parasitics at each of the 16 instances,
+``func`` at SS (18 minutes for the session)::
+
+    flat_timing: figure setup -659.91 -660701.12
+    flat_timing: figure hold -27.76 -1141.10
+    flat_timing: 8797 register pairs cross a tile boundary, 0 paths from or to a port (1075 s)
+    flat_timing: figure skew 116.63
+    flat_timing: worst skew between tiles[8].row_tile/chain_data[86]_reg/CLK tiles[9].row_tile/chain_data[86]_reg/CLK (-116.6 ps)
+
+Setup and hold agree with sign-off's own timing of the tiles as Liberty
+views (-659.9 and -27.8 ps). The core skew across the tile boundary is
+117 ps on the chain between T8 and T9, against the limit of 100 ps. The
+script prints as its worst path the first path group's worst
+(``rst_n`` to ``rings_reset.stage/RESETN``) rather than the worst of all
+groups; the figures are the worst of all. This is to be fixed in the
+script once no run uses it.
