@@ -22,7 +22,8 @@ violations, and it was taken to GDS by the finish stage in a build folder of
 its own. On that GDS the function checks, gate simulation, structure,
 crossings, placement, grid, macros, antennas, corners and parasitics pass,
 equivalence fails only on the 32 tile scan inputs, setup misses by 660 ps at
-SS and hold by 169 ps at FF, 1,892 pins exceed the slew limit, and the
+SS and hold by 169 ps at FF, 1,892 pins exceed the slew limit, the result
+port's registers are 134 ps from the ports' mean clock arrival, and the
 routing, power, IR drop, DRC and LVS checks have not finished
 (`runs/top_signoff.rst`). The ECO (slew, capacitance and hold on extracted
 parasitics) and a second routing pass run from `2026f32`: global routing
@@ -119,9 +120,12 @@ Open, each listed in `signoff/pending`:
   50 ps of derate between neighbouring branches that hold repair pays for in
   buffers (9,943 at the tree and 5,294 more in the ECO on `000fcd2`, 8,880
   at the tree on `56d4010`);
-- flat timing across both levels, which needs the top's final netlist and
-  parasitics; the scan shift simulation passes on the first routed top's
-  netlist (36 chains, 72 checks).
+- the core skew across the tile boundary: flat timing of the first routed
+  top with the tile's netlist and parasitics in all 16 places gives 117 ps
+  between T8 and T9 in `func` at SS, against 100 ps (`runs/top_signoff.rst`),
+  and the result port's registers are 134 ps from the ports' mean clock
+  arrival against 47 ps. The scan shift simulation passes on that netlist
+  (36 chains, 72 checks).
 
 ## RTL freeze
 
