@@ -278,3 +278,13 @@ record of each run that decided something is in this folder.
      - not routed
      - not routed
      - 12,998
+   * - top_signoff (first routed top, finished to GDS)
+     - top
+     - 000fcd2, flow 004de8d, finish of 2026f32
+     - fill, extraction, GDS; sign-off groups one at a time
+     - -660 at SS, -401 at TT, -212 at FF (sign-off, extracted)
+     - -660.1 at SS
+     - -169.3 at FF
+     - 0
+     - 35,968 router violations; routing check stopped after three windows; DRC deck not run
+     - 13,009
