@@ -288,3 +288,13 @@ record of each run that decided something is in this folder.
      - 0
      - 35,968 router violations; routing check stopped after three windows; DRC deck not run
      - 13,009
+   * - top_retimed (global routing)
+     - top
+     - a8ce244, flow 7e2b858
+     - global routing of the tree, no repair
+     - -721 (routing estimate)
+     - -117.3
+     - -102.3
+     - 0 after 8 extra iterations
+     - not routed
+     - 12,998

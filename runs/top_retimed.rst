@@ -147,3 +147,38 @@ RTL, moved these paths; the activation buffer's pop is decided at the
 centre and acted on 600 um away in the same cycle, which leaves no margin
 for such a move. Registering the pop, or deciding it at the west end, is
 the next change to try there.
+
+Global routing of a8ce244
+-------------------------
+
+Global routing of that tree (flow of ``7e2b858``, eight threads) removed
+every overflow in 8 extra iterations and 12 minutes, with M2 41% used and
+M7 under 1%::
+
+    [INFO GRT-0303] Global routing runtime = 00:11:47
+    report: setup WNS -720.6 ps, TNS -117273.0 ps
+    report: hold WNS -102.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing estimate, no repair
+     - 000fcd2 (flow 84c0f99)
+     - a8ce244 (flow 7e2b858)
+   * - Setup WNS
+     - -537.4 ps
+     - -720.6 ps
+   * - Setup TNS
+     - -411.6 ns
+     - -117.3 ns
+   * - Hold WNS
+     - -105.2 ps
+     - -102.3 ps
+
+The TNS falls to less than a third. The worst paths left are long hops
+between the centre and the ends: the sequencer's command register to the
+activation buffer at the west end (-721 ps), the core reset's second
+synchronizer stage at the centre to the distribution stages of the east
+units (-485 ps to the ring wrappers' stage), the sequencer's read address
+to the ring and chunk wrappers (-410 ps) and the chunk SRAM's read
+register to the broadcast root (-393 ps).

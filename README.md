@@ -43,7 +43,7 @@ RTL and flow that made it.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top (RTL 000fcd2): -357 ps placed, -360 ps after the tree (84c0f99), -660 ps extracted after the first routing iteration (004de8d), -777 ps with global routing parasitics after the ECO (2026f32); RTL 56d4010: -354 ps placed, -417 ps after the tree (e968919); RTL a8ce244: -612 ps placed, -653 ps after the tree (7e2b858); first routed top at sign-off: -660 ps (runs/top_signoff.rst) | runs/tile_place_route.rst, runs/top_route.rst, runs/top_retimed.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1); top (RTL 000fcd2): -357 ps placed, -360 ps after the tree (84c0f99), -660 ps extracted after the first routing iteration (004de8d), -777 ps with global routing parasitics after the ECO (2026f32); RTL 56d4010: -354 ps placed, -417 ps after the tree (e968919); RTL a8ce244: -612 ps placed, -653 ps after the tree and -721 ps (TNS -117.3 ns against -411.6 ns on 000fcd2) with global routing parasitics (7e2b858); first routed top at sign-off: -660 ps (runs/top_signoff.rst) | runs/tile_place_route.rst, runs/top_route.rst, runs/top_retimed.rst |
 | Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top: -16.4 ps after the tree and 9,943 hold buffers, placement estimate, -165.7 ps extracted before the ECO's repair (004de8d), +10.0 ps on the ECO's own view after 5,294 hold buffers and -16.1 ps with global routing parasitics after the ECO (2026f32); first routed top at sign-off, no ECO: -169.3 ps at FF | runs/tile_place_route.rst, runs/top_route.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
@@ -110,7 +110,8 @@ Open, each listed in `signoff/pending`:
   On `56d4010` the TNS after the tree fell from -136.4 to -37.9 ns; on
   `a8ce244` it is -65.7 ns, because the placement moved the sequencer's
   decision of the activation buffer's pop, made at the centre for a buffer
-  600 um away, to -653 ps. Still open are the weight FIFO's and the activation buffer's read index loops
+  600 um away, to -653 ps. With global routing parasitics the TNS is
+  -117.3 ns against -411.6 ns on `000fcd2`. Still open are the weight FIFO's and the activation buffer's read index loops
   (-357 and -235 ps after the tree), whose read multiplexers sit at the
   centre beside the root while the indexes sit at the west end, and the
   sequencer's ring reads to the east (-186 ps). Fencing the multiplexers at
