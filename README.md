@@ -113,8 +113,10 @@ Open, each listed in `signoff/pending`:
   600 um away, to -653 ps. With global routing parasitics the TNS is
   -117.3 ns against -411.6 ns on `000fcd2`. Still open are the weight FIFO's and the activation buffer's read index loops
   (-357 and -235 ps after the tree), whose read multiplexers sit at the
-  centre beside the root while the indexes sit at the west end, and the
-  sequencer's ring reads to the east (-186 ps). Fencing the multiplexers at
+  centre beside the root while the indexes sit at the west end, and, with
+  global routing parasitics, the core reset's distribution from the centre
+  to the east units (-485 ps) and the sequencer's read address to the ring
+  and chunk wrappers (-410 ps). Fencing the multiplexers at
   the west end made the FIFO's head the worst path (-963 ps) and was taken
   back;
 - the top's clock: about 900 ps of insertion on the own trunk, with some
