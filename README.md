@@ -162,6 +162,7 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make tile` | the tile from RTL to GDS and its views |
 | `make tile-abstract` then `make top-place TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top placed against the placed tile |
+| `make top` | the top from RTL to GDS: two routing passes with the ECO between them (`top-route`, `top-eco`, `top-reroute`, `top-finish`) |
 | `make signoff` | both levels to GDS, `signoff run` and the own checks |
 | `make power-sources` | regenerates the top's supply feed points for sign-off from its power grid |
 | `make ci` | the test command that CI runs |
