@@ -147,10 +147,68 @@ the signed-off tile's netlist and parasitics at each of the 16 instances,
     flat_timing: figure skew 116.63
     flat_timing: worst skew between tiles[8].row_tile/chain_data[86]_reg/CLK tiles[9].row_tile/chain_data[86]_reg/CLK (-116.6 ps)
 
-Setup and hold agree with sign-off's own timing of the tiles as Liberty
-views (-659.9 and -27.8 ps). The core skew across the tile boundary is
-117 ps on the chain between T8 and T9, against the limit of 100 ps. The
-script prints as its worst path the first path group's worst
-(``rst_n`` to ``rings_reset.stage/RESETN``) rather than the worst of all
-groups; the figures are the worst of all. This is to be fixed in the
-script once no run uses it.
+Every mode and corner, each in a session of its own (13 to 19 minutes
+each, run as three drivers side by side after the first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Hold TNS (ns)
+     - Skew (ps)
+   * - func
+     - SS
+     - -659.9
+     - -660.7
+     - -27.8
+     - -1.1
+     - 116.6
+   * - capture
+     - SS
+     - -659.9
+     - -657.7
+     - -27.8
+     - -1.1
+     - 116.6
+   * - shift
+     - SS
+     - +1,446.5
+     - 0
+     - -20.9
+     - -0.9
+     - 116.6
+   * - func
+     - FF
+     - -212.4
+     - -35.3
+     - -169.3
+     - -32.4
+     - 129.1
+   * - capture
+     - FF
+     - -212.4
+     - -35.3
+     - -169.3
+     - -32.2
+     - 129.1
+   * - shift
+     - FF
+     - +1,779.4
+     - 0
+     - -169.3
+     - -12.9
+     - 129.1
+
+The script fails every session on these figures. Setup and hold agree with
+sign-off's own timing of the tiles as Liberty views (-659.9 and -27.8 ps
+at SS, -212.4 and -169.3 ps at FF). The core skew across the tile boundary is
+117 ps at SS and 129 ps at FF, on the chain between T8 and T9, against
+the limit of 100 ps. In these runs the script printed as its worst path the
+worst of the first path group (``rst_n`` to ``rings_reset.stage/RESETN``)
+rather than the worst of all groups; the figures were the worst of all.
+From the commit of this record the script sorts the groups' worst paths
+by slack before it prints one.

@@ -85,7 +85,7 @@ if {[info exists ::env(FLAT_TIMING_CORNER)]} {
             continue
         }
         puts [format "flat_timing: figure %s %.2f %.2f" $check $wns $tns]
-        set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+        set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
         if {$path_end ne ""} {
             set path [$path_end path]
             puts "flat_timing: worst $check path [get_full_name [[$path start_path] pin]] -> [get_full_name [$path pin]]"

@@ -125,7 +125,8 @@ Open, each listed in `signoff/pending`:
   at the tree on `56d4010`);
 - the core skew across the tile boundary: flat timing of the first routed
   top with the tile's netlist and parasitics in all 16 places gives 117 ps
-  between T8 and T9 in `func` at SS, against 100 ps (`runs/top_signoff.rst`),
+  at SS and 129 ps at FF between T8 and T9, against 100 ps, in every mode
+  (`runs/top_signoff.rst`),
   and the result port's registers are 134 ps from the ports' mean clock
   arrival against 47 ps. The scan shift simulation passes on that netlist
   (36 chains, 72 checks).
