@@ -80,13 +80,16 @@ Worst slack of the register file's ports in the routed tile of the flow of
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the bit-exact reference model and its cases, the RTL of both levels,
 the self-checking testbench (nine runs, all passing), coverage (top 99.8% of
-lines and 99.6% of branches, tile 100% and 100%) and the mutant bars (top 27 of
+lines and 99.8% of branches on the RTL of `a8ce244`, tile 100% and 100%) and the mutant bars (top 27 of
 30 and 18 of 20, tile 29 of 30 and 19 of 20; the survivors and why each is
 taken to be invisible at the ports are in `runs/mutants.rst`). The tile as a whole: its full sign-off
 run passes every check (gate simulation, equivalence, structure, crossings,
 placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
 LVS, setup and hold in every mode and corner), with its figures recorded in
-`runs/signoff.csv`.
+`runs/signoff.csv`. CI (`bash .ci/run`, eight steps) passes in a fresh clone
+with an empty HOME at `46a4384` in about 19 minutes. The project's scan
+shift, SLVT share (5.7% at the top, 0.0% in the tile) and drain table
+scripts pass on the first routed top and the current RTL.
 
 Open, each listed in `signoff/pending`:
 
