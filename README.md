@@ -23,9 +23,9 @@ its own. On that GDS the function checks, gate simulation, structure,
 crossings, placement, grid, macros, antennas, corners and parasitics pass,
 equivalence fails only on the 32 tile scan inputs, setup misses by 660 ps at
 SS and hold by 169 ps at FF, 1,892 pins exceed the slew limit, the result
-port's registers are 134 ps from the ports' mean clock arrival, and the
-routing, power, IR drop, DRC and LVS checks have not finished
-(`runs/top_signoff.rst`). The ECO (slew, capacitance and hold on extracted
+port's registers are 134 ps from the ports' mean clock arrival, the routing
+check was stopped after three of its windows (about 5,350 violations each),
+and power, IR drop, DRC and LVS were not run (`runs/top_signoff.rst`). The ECO (slew, capacitance and hold on extracted
 parasitics) and a second routing pass run from `2026f32`: global routing
 again ends with no overflow, and detailed routing without a bound had 45,963
 violations after its first iteration (62 minutes) and was stopped in its
@@ -54,7 +54,7 @@ RTL and flow that made it.
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top: first routed GDS (35,968 router violations), function, logic and layout groups partly run, routing, timing, decks not finished | runs/tile_place_route.rst, runs/top_signoff.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top: first routed GDS (35,968 router violations): timing fails (setup -660 ps, hold -169 ps), routing check stopped, power, IR drop, DRC and LVS not run | runs/tile_place_route.rst, runs/top_signoff.rst |
 
 Drain latency measured by the testbench on the RTL of `a8ce244`, from the
 accepting edge to the beat on `m_res_data` (`scripts/drain_table.sh`):
