@@ -87,7 +87,7 @@ run passes every check (gate simulation, equivalence, structure, crossings,
 placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
 LVS, setup and hold in every mode and corner), with its figures recorded in
 `runs/signoff.csv`. CI (`bash .ci/run`, eight steps) passes in a fresh clone
-with an empty HOME at `46a4384` in about 19 minutes. The project's scan
+with an empty HOME at `7653168` in about 17 minutes. The project's scan
 shift, SLVT share (5.7% at the top, 0.0% in the tile) and drain table
 scripts pass on the first routed top and the current RTL.
 
