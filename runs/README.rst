@@ -298,3 +298,13 @@ record of each run that decided something is in this folder.
      - 0 after 8 extra iterations
      - not routed
      - 12,998
+   * - top_retimed (first detailed routing iteration)
+     - top
+     - a8ce244, flow 7e2b858
+     - detailed routing, iteration 0
+     - -780 (extracted, before the ECO)
+     - -145.8
+     - -105.1 (before the ECO)
+     - 0
+     - 34,757 router violations
+     - 12,998

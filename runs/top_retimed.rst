@@ -182,3 +182,39 @@ synchronizer stage at the centre to the distribution stages of the east
 units (-485 ps to the ring wrappers' stage), the sequencer's read address
 to the ring and chunk wrappers (-410 ps) and the chunk SRAM's read
 register to the broadcast root (-393 ps).
+
+First routing pass of a8ce244
+-----------------------------
+
+Detailed routing of that global routing (flow of ``7e2b858``, 12 threads,
+iteration 0 as in every first pass) took 59 minutes::
+
+    [INFO DRT-0199]   Number of violations = 34757.
+    [INFO DRT-0267] cpu time = 10:33:17, elapsed time = 00:59:03, memory = 19662.98 (MB), peak = 23315.95 (MB)
+    report: setup WNS -780.4 ps, TNS -145807.3 ps
+    report: hold WNS -105.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted after the first routing iteration, no ECO
+     - 000fcd2 (flow 004de8d)
+     - a8ce244 (flow 7e2b858)
+   * - Router violations
+     - 35,968
+     - 34,757
+   * - Setup WNS
+     - -659.9 ps
+     - -780.4 ps
+   * - Setup TNS
+     - -658.1 ns
+     - -145.8 ns
+   * - Hold WNS
+     - -165.7 ps
+     - -105.1 ps
+
+The worst paths are those of its global routing: the activation buffer's
+pop from the sequencer's command register (-780 ps), the core reset's
+distribution to the east units (-464 ps) and the weight FIFO's read index
+(-399 ps). The ECO and the second pass of this RTL were started after this
+record.
