@@ -31,9 +31,11 @@ again ends with no overflow, and detailed routing without a bound had 45,963
 violations after its first iteration (62 minutes) and was stopped in its
 second, so the flow has not yet produced the top's final GDS. The current
 RTL (`a8ce244`) adds a result register at the east edge, writes every result
-beat and registers the command push (`runs/top_retimed.rst`). It is placed
-and treed but not routed, so every routed figure of the top is of RTL
-`000fcd2`.
+beat and registers the command push (`runs/top_retimed.rst`). Its first
+routing pass (router stopped after iteration 0, 34,757 violations) gives
+-780 ps and a TNS of -145.8 ns with extracted parasitics, against -660 ps
+and -658.1 ns for `000fcd2`; it has no ECO, GDS or sign-off run yet, so
+every sign-off figure of the top is of RTL `000fcd2`.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
