@@ -308,3 +308,13 @@ record of each run that decided something is in this folder.
      - 0
      - 34,757 router violations
      - 12,998
+   * - top_retimed (ECO, second global routing)
+     - top
+     - a8ce244, flow 7e2b858
+     - ECO repair on extracted parasitics, then global routing of the whole repaired top
+     - -696 (routing estimate, after the ECO)
+     - -127.4
+     - -13.0 (routing estimate; +10.0 on the ECO's extracted view)
+     - 0
+     - not routed yet
+     - 13,449

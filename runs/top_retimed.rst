@@ -216,5 +216,18 @@ iteration 0 as in every first pass) took 59 minutes::
 The worst paths are those of its global routing: the activation buffer's
 pop from the sequencer's command register (-780 ps), the core reset's
 distribution to the east units (-464 ps) and the weight FIFO's read index
-(-399 ps). The ECO and the second pass of this RTL were started after this
-record.
+(-399 ps).
+
+The ECO on that routing found 1,916 slew or capacitance violations and
+2,320 hold endpoints, and inserted 1,562 and 4,564 buffers (hold +10.0 ps on
+its own view, 241 s). Global routing of the repaired top then ended with no
+overflow after 14 minutes::
+
+    Total         25025684       5702989           22.79%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:14:13
+    report: setup WNS -695.9 ps, TNS -127377.3 ps
+    report: hold WNS -13.0 ps
+
+Against the same stage on ``000fcd2`` (-777.4 ps, -359.1 ns, -16.1 ps) the
+TNS is a third. Its detailed routing, the second pass's unbounded router,
+has not run.

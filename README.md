@@ -34,8 +34,10 @@ RTL (`a8ce244`) adds a result register at the east edge, writes every result
 beat and registers the command push (`runs/top_retimed.rst`). Its first
 routing pass (router stopped after iteration 0, 34,757 violations) gives
 -780 ps and a TNS of -145.8 ns with extracted parasitics, against -660 ps
-and -658.1 ns for `000fcd2`; it has no ECO, GDS or sign-off run yet, so
-every sign-off figure of the top is of RTL `000fcd2`.
+and -658.1 ns for `000fcd2`. After its ECO, global routing again ends with
+no overflow (-696 ps, TNS -127.4 ns, hold -13.0 ps). Its second detailed
+routing, GDS and sign-off run have not run, so every sign-off figure of the
+top is of RTL `000fcd2`.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
