@@ -34,6 +34,22 @@ define top_run
 	echo "top: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
+# Routing passes
+# By default the top is routed once, with the router bounded at iteration 3,
+# and finished from 5_route, which takes the top from the tree to GDS in
+# about three hours. TOP_ECO_PASS=1 adds the repair ECO on the routed
+# database: a first routing pass bounded at iteration 0 gives it extracted
+# parasitics, and the repaired top is routed again (5_3, 5_4) and finished
+# from 5_4_route, about 1.5 hours more.
+TOP_ECO_PASS ?= 0
+ifeq ($(TOP_ECO_PASS),1)
+TOP_FIRST_ROUTE_ITER := 0
+TOP_ROUTED := 5_4_route
+else
+TOP_FIRST_ROUTE_ITER := 3
+TOP_ROUTED := 5_route
+endif
+
 top_openroad = openroad -no_init -exit -threads 4 flow/top/$(1).tcl
 
 # Inputs of each stage
@@ -47,15 +63,21 @@ TOP_INPUTS_global_place := $(TOP_DIR)/2_2_pdn.odb flow/top/place_global.tcl \
 TOP_INPUTS_place := $(TOP_DIR)/3_1_global_place.odb flow/top/place_detail.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_TILE_LIB_SS) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/settings flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_eco := $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/eco.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_reroute := $(TOP_DIR)/5_2_eco.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_finish := $(TOP_DIR)/5_4_route.odb $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_DIR)/hash/tools: FORCE
 	@mkdir -p $(@D)
 	@{ yosys -V; openroad -version; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The routing passes' setting, which the route and finish stages hash
+$(TOP_DIR)/hash/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "TOP_ECO_PASS=$(TOP_ECO_PASS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/hash/%: $(TOP_DIR)/hash/tools FORCE
@@ -71,11 +93,11 @@ $(TOP_DIR)/hash/global_place: $(TOP_DIR)/2_2_pdn.odb
 $(TOP_DIR)/hash/place: $(TOP_DIR)/3_1_global_place.odb
 $(TOP_DIR)/hash/cts: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/hash/global_route: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb
+$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/settings
 $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.odb
 $(TOP_DIR)/hash/global_reroute: $(TOP_DIR)/5_2_eco.odb
 $(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb
-$(TOP_DIR)/hash/finish: $(TOP_DIR)/5_4_route.odb $(TOP_TILE_GDS)
+$(TOP_DIR)/hash/finish: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS)
 
 # Stages
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/hash/synth
@@ -104,7 +126,7 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/hash/global_route
 	$(call top_run,5_1_global_route,$(call top_openroad,route_global))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/hash/route
-	$(call top_run,5_route,$(call top_openroad,route_detail))
+	$(call top_run,5_route,ROUTE_END_ITER=$(TOP_FIRST_ROUTE_ITER) $(call top_openroad,route_detail))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/hash/eco
 	$(call top_run,5_2_eco,$(call top_openroad,eco))
@@ -114,10 +136,11 @@ $(TOP_DIR)/5_3_global_route.odb: $(TOP_DIR)/hash/global_reroute
 	$(call top_run,5_3_global_route,ROUTE_FROM=5_2_eco ROUTE_TO=5_3_global_route $(call top_openroad,route_global))
 
 $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/hash/reroute
-	$(call top_run,5_4_route,ROUTE_FROM=5_3_global_route ROUTE_TO=5_4_route $(call top_openroad,route_detail))
+	$(call top_run,5_4_route,ROUTE_FROM=5_3_global_route ROUTE_TO=5_4_route ROUTE_END_ITER=3 \
+		$(call top_openroad,route_detail))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish
-	$(call top_run,6_final,$(call top_openroad,finish))
+	$(call top_run,6_final,FINISH_FROM=$(TOP_ROUTED) $(call top_openroad,finish))
 
 # Floorplan and scan targets
 # Each level's placed database and flow settings are held to the targets.

@@ -3,7 +3,11 @@
 source [file dirname [info script]]/open.tcl
 
 set ::clock_tree_built 1
-open_top_stage 5_4_route {SS FF}
+# FINISH_FROM is 5_route in the single pass, 5_4_route after the ECO pass.
+if {![info exists ::env(FINISH_FROM)]} {
+    error "finish: FINISH_FROM is not set"
+}
+open_top_stage $::env(FINISH_FROM) {SS FF}
 
 # Fill the rows
 filler_placement $fill_cells
