@@ -384,6 +384,12 @@ the macro. The kit's simulation model of ``fakeram_256x128`` ORs each write
 into the old word, so simulation uses the project's own model of the same
 ports, which overwrites (``models/fakeram_256x128.v``).
 
+The sequencer's SRAM requests reach the wrappers through a request stage in
+each half of the spine, about half-way between the centre and the end that
+holds the SRAM: the west request stage carries the chunk reads, the chain rows
+and the history copies, and the east request stage carries the ring reads.
+The write-back's ring writes start at the east end and do not pass it.
+
 Networks
 ~~~~~~~~
 

@@ -9,16 +9,15 @@ module cae_input_memory (
     input  wire [7:0]   load_address,
     input  wire [127:0] load_data,
 
-    // Operand read, from the issue stage
+    // Operand read, chain rows and history copy, from the west request stage
     input  wire         chunk_read,
     input  wire [7:0]   read_address,
-
-    // Chain rows and history copy, from the last delay stage
     input  wire         row_chunk,
     input  wire         row_history,
     input  wire         row_valid,
-    input  wire         history_write,
     input  wire [7:0]   row_address,
+    input  wire         history_write,
+    input  wire [7:0]   history_address,
 
     output wire [127:0] chunk_data,
     output wire [127:0] chain_data,
@@ -49,7 +48,7 @@ module cae_input_memory (
         .rst(rst),
         .enable(row_history | history_write),
         .write(history_write),
-        .address(row_address),
+        .address(history_write ? history_address : row_address),
         .write_data(chunk_data),
         .read_data(history_data)
     );
