@@ -244,7 +244,7 @@ engine's ready outputs come from registers and are forced low during a core
 reset.
 
 The weight stream runs ahead of the commands: ``s_wgt_ready`` is high whenever
-the six-entry weight FIFO has room, so beats of later commands can be
+the seven-entry weight FIFO has room, so beats of later commands can be
 accepted early. ``s_act_ready`` is high only while the running command is
 still owed activation beats (the beats of a LOAD, the scale beats of PROJ,
 PROJK and CONV, and the bias beats of POS and CONTENT) and the buffer behind

@@ -388,7 +388,9 @@ The sequencer's SRAM requests reach the wrappers through a request stage in
 each half of the spine, about half-way between the centre and the end that
 holds the SRAM: the west request stage carries the chunk reads, the chain rows
 and the history copies, and the east request stage carries the ring reads.
-The write-back's ring writes start at the east end and do not pass it.
+The write-back's ring writes start at the east end and do not pass it. The
+read data returns to the broadcast root through a return stage in the same
+place, one for the chunk SRAM and one for the rings.
 
 Networks
 ~~~~~~~~

@@ -738,9 +738,9 @@ module cae_sequencer (
     end
 
     // Delay the operation to meet the SRAM data at the root
-    // A read passes the spine request stage, the wrapper's registers, the macro and the read
-    // register before the root takes it.
-    localparam STAGES = 4;
+    // A read passes the spine request stage, the wrapper's registers, the macro, the read
+    // register and the spine return stage before the root takes it.
+    localparam STAGES = 5;
     localparam CONTROL_BITS = 6;
     localparam DATA_BITS = 68;
 
@@ -766,7 +766,7 @@ module cae_sequencer (
     // Delay the chain rows to meet the operation at T0
     // A row passes the west request stage, the wrapper's registers, the macro and the read
     // register, and the operation passes the root, a quarter bank and the tile input register.
-    localparam ROW_STAGES = 3;
+    localparam ROW_STAGES = 4;
 
     // Delay the history copy to meet its chunk word at the west end
     localparam HISTORY_STAGES = 3;
@@ -791,15 +791,19 @@ module cae_sequencer (
     assign history_write = history_delay[HISTORY_STAGES - 1];
     assign history_address = row_address_delay[8 * HISTORY_STAGES - 1 -: 8];
 
-    // Return a weight credit one cycle after the issue
+    // Return a weight credit two cycles after the issue
     // The beat that takes the credit reaches the FIFO no earlier than the
     // root takes the reserved beat, so the FIFO never holds more beats than
     // there are credits.
+    reg credit_wait;
+
     always @(posedge clk) begin
         if (rst) begin
+            credit_wait <= 1'b0;
             weight_credit <= 1'b0;
         end else begin
-            weight_credit <= issue_weight;
+            credit_wait <= issue_weight;
+            weight_credit <= credit_wait;
         end
     end
 

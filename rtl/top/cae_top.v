@@ -394,7 +394,7 @@ module cae_top (
     wire [127:0] weight_head;
 
     cae_stream_in #(
-        .CREDITS(6),
+        .CREDITS(7),
         .LIMITED(0)
     ) weight_input (
         .clk(clk),
@@ -411,10 +411,10 @@ module cae_top (
         .direct()
     );
 
-    // Six entries cover the loop from a reservation at issue to the next beat's arrival
+    // Seven entries cover the loop from a reservation at issue to the next beat's arrival
     cae_fifo #(
         .WIDTH(128),
-        .DEPTH(6),
+        .DEPTH(7),
         .INDEX_BITS(3)
     ) weight_fifo (
         .clk(clk),
@@ -624,6 +624,26 @@ module cae_top (
         .beat_leave(beat_leave)
     );
 
+    // Return stages, half-way between each end and the root
+    wire [127:0] chunk_return_data;
+    wire [127:0] ring_return_data;
+
+    cae_hop #(
+        .WIDTH(128)
+    ) chunk_return (
+        .clk(clk),
+        .data_in(chunk_data),
+        .data(chunk_return_data)
+    );
+
+    cae_hop #(
+        .WIDTH(128)
+    ) ring_return (
+        .clk(clk),
+        .data_in(ring_data),
+        .data(ring_return_data)
+    );
+
     // Broadcast network
     wire [3:0]   quarter_valid;
     wire [239:0] quarter_op;
@@ -643,8 +663,8 @@ module cae_top (
         .sc_bias(sc_bias),
         .bias(bias),
         .weight_data(weight_head),
-        .chunk_data(chunk_data),
-        .ring_data(ring_data),
+        .chunk_data(chunk_return_data),
+        .ring_data(ring_return_data),
         .drain_valid(request_valid),
         .drain_tile(request_tile),
         .writeback_valid(writeback_col),
