@@ -40,13 +40,13 @@ module cae_result (
     assign m_res_valid = out_valid & ~rst;
     assign beat_leave = m_res_valid & m_res_ready;
 
-    // Ten entries and the output register cover the eleven-cycle credit loop
+    // Eleven entries and the output register cover the twelve-cycle credit loop
     // Every beat is written, and a beat that goes straight to the output
     // register is popped in the same cycle, so the entries' clock gates never
     // wait for m_res_ready.
     cae_result_fifo #(
         .WIDTH(128),
-        .DEPTH(10),
+        .DEPTH(11),
         .INDEX_BITS(4)
     ) result_fifo (
         .clk(clk),

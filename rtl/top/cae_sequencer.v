@@ -765,8 +765,9 @@ module cae_sequencer (
 
     // Delay the chain rows to meet the operation at T0
     // A row passes the west request stage, the wrapper's registers, the macro and the read
-    // register, and the operation passes the root, a quarter bank and the tile input register.
-    localparam ROW_STAGES = 4;
+    // register, and the operation passes the root, a half bank, a quarter bank and the tile
+    // input register.
+    localparam ROW_STAGES = 5;
 
     // Delay the history copy to meet its chunk word at the west end
     localparam HISTORY_STAGES = 3;

@@ -597,7 +597,7 @@ module cae_top (
     wire       beat_leave;
 
     cae_drain #(
-        .CREDITS(11)
+        .CREDITS(12)
     ) drain (
         .clk(clk),
         .rst(drain_rst),
