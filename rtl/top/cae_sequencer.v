@@ -792,19 +792,15 @@ module cae_sequencer (
     assign history_write = history_delay[HISTORY_STAGES - 1];
     assign history_address = row_address_delay[8 * HISTORY_STAGES - 1 -: 8];
 
-    // Return a weight credit two cycles after the issue
+    // Return a weight credit one cycle after the issue
     // The beat that takes the credit reaches the FIFO no earlier than the
     // root takes the reserved beat, so the FIFO never holds more beats than
     // there are credits.
-    reg credit_wait;
-
     always @(posedge clk) begin
         if (rst) begin
-            credit_wait <= 1'b0;
             weight_credit <= 1'b0;
         end else begin
-            credit_wait <= issue_weight;
-            weight_credit <= credit_wait;
+            weight_credit <= issue_weight;
         end
     end
 

@@ -411,6 +411,18 @@ module cae_top (
         .direct()
     );
 
+    // Push stage, half-way between the west end and the FIFO
+    wire [127:0] weight_push_data;
+    wire         weight_push;
+
+    cae_hop #(
+        .WIDTH(129)
+    ) weight_hop (
+        .clk(clk),
+        .data_in({weight_valid, weight_data}),
+        .data({weight_push, weight_push_data})
+    );
+
     // Seven entries cover the loop from a reservation at issue to the next beat's arrival
     cae_fifo #(
         .WIDTH(128),
@@ -420,15 +432,15 @@ module cae_top (
         .clk(clk),
         .rst(weight_fifo_rst),
         .scan_en(scan_en),
-        .push(weight_valid),
-        .push_data(weight_data),
+        .push(weight_push),
+        .push_data(weight_push_data),
         .pop(bc_weight | sc_weight),
         .head(weight_head),
         .empty(),
         .count()
     );
 
-    assign weight_arrive = weight_valid;
+    assign weight_arrive = weight_push;
 
     // Activation stream, activation buffer and chunk load
     wire [127:0] activation_data;
