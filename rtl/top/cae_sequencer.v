@@ -26,7 +26,8 @@ module cae_sequencer (
     output reg          ring_read,
     output reg          ring_value,
     output reg  [1:0]   ring_slot,
-    output reg  [7:0]   read_address,
+    output reg  [7:0]   chunk_address,
+    output reg  [7:0]   ring_address,
     output reg          snap_start,
     output reg          snap_drain,
     output reg          snap_value,
@@ -730,7 +731,11 @@ module cae_sequencer (
         issue_row_address <= row_address_next;
         ring_value <= ring_value_next;
         ring_slot <= ring_slot_next;
-        read_address <= read_address_next;
+        // Load each memory's address for its own reads alone
+        // With one register for both, synthesis merged the west and east
+        // request stages into one flop, which cannot stand in both halves.
+        chunk_address <= chunk_read_next ? read_address_next : 8'd0;
+        ring_address <= ring_read_next ? read_address_next : 8'd0;
         snap_drain <= snap_drain_next;
         snap_value <= (operation == COMMAND_PROJ);
         snap_slot <= slot;

@@ -309,7 +309,8 @@ module cae_top (
     wire         ring_read;
     wire         ring_value;
     wire [1:0]   ring_slot;
-    wire [7:0]   read_address;
+    wire [7:0]   chunk_address;
+    wire [7:0]   ring_address;
     wire         snap_start;
     wire         snap_drain;
     wire         snap_value;
@@ -354,7 +355,8 @@ module cae_top (
         .ring_read(ring_read),
         .ring_value(ring_value),
         .ring_slot(ring_slot),
-        .read_address(read_address),
+        .chunk_address(chunk_address),
+        .ring_address(ring_address),
         .snap_start(snap_start),
         .snap_drain(snap_drain),
         .snap_value(snap_value),
@@ -503,7 +505,7 @@ module cae_top (
 
     // West request stage, half-way between the sequencer and the west end
     wire       west_chunk_read;
-    wire [7:0] west_read_address;
+    wire [7:0] west_chunk_address;
     wire       west_row_chunk;
     wire       west_row_history;
     wire       west_row_valid;
@@ -515,14 +517,14 @@ module cae_top (
         .WIDTH(29)
     ) west_request (
         .clk(clk),
-        .data_in({chunk_read, read_address, row_chunk, row_history, row_valid, row_address,
+        .data_in({chunk_read, chunk_address, row_chunk, row_history, row_valid, row_address,
                   history_write, history_address}),
-        .data({west_chunk_read, west_read_address, west_row_chunk, west_row_history, west_row_valid,
+        .data({west_chunk_read, west_chunk_address, west_row_chunk, west_row_history, west_row_valid,
                west_row_address, west_history_write, west_history_address})
     );
 
     // West memories and the chain feed
-    wire [127:0] chunk_data;
+    wire [127:0] operand_data;
     wire [127:0] chain_feed_data;
     wire         chain_feed_valid;
 
@@ -533,14 +535,14 @@ module cae_top (
         .load_address(load_address),
         .load_data(load_data),
         .chunk_read(west_chunk_read),
-        .read_address(west_read_address),
+        .read_address(west_chunk_address),
         .row_chunk(west_row_chunk),
         .row_history(west_row_history),
         .row_valid(west_row_valid),
         .row_address(west_row_address),
         .history_write(west_history_write),
         .history_address(west_history_address),
-        .chunk_data(chunk_data),
+        .operand_data(operand_data),
         .chain_data(chain_feed_data),
         .chain_valid(chain_feed_valid)
     );
@@ -576,14 +578,14 @@ module cae_top (
     wire       east_ring_read;
     wire       east_ring_value;
     wire [1:0] east_ring_slot;
-    wire [7:0] east_read_address;
+    wire [7:0] east_ring_address;
 
     cae_hop #(
         .WIDTH(12)
     ) east_request (
         .clk(clk),
-        .data_in({ring_read, ring_value, ring_slot, read_address}),
-        .data({east_ring_read, east_ring_value, east_ring_slot, east_read_address})
+        .data_in({ring_read, ring_value, ring_slot, ring_address}),
+        .data({east_ring_read, east_ring_value, east_ring_slot, east_ring_address})
     );
 
     // East rings
@@ -598,7 +600,7 @@ module cae_top (
         .write(ring_write),
         .value(ring_write ? ring_write_value : east_ring_value),
         .slot(ring_write ? ring_write_slot : east_ring_slot),
-        .address(ring_write ? ring_write_address : east_read_address),
+        .address(ring_write ? ring_write_address : east_ring_address),
         .write_data(collected_data),
         .read_data(ring_data)
     );
@@ -644,7 +646,7 @@ module cae_top (
         .WIDTH(128)
     ) chunk_return (
         .clk(clk),
-        .data_in(chunk_data),
+        .data_in(operand_data),
         .data(chunk_return_data)
     );
 
