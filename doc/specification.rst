@@ -590,7 +590,10 @@ as MY and R0 with its pins toward a shared channel. The die is 1,509 um by
 750 um. The stream input registers stand at the west end, while the weight
 FIFO and the activation buffer stand in the spine beside the sequencer, which
 reads and pops them in the same cycle, so only their push crosses the spine.
-The weight push passes a register stage half-way along that hop.
+The weight push passes a register stage half-way along that hop. The SRAM
+request and return stages of each half stand about half-way between the
+centre and that end, and the two half banks of the broadcast network under
+the channels between T3 and T4 and between T11 and T12.
 The top routes signals on M1 to M7 and carries its power mesh on M7 to M9
 over the tiles' M6 pins, with M5 straps over the SRAMs.
 

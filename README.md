@@ -31,6 +31,12 @@ second routing pass, bounded at iteration 3 from `cd39e27`, the finish
 stage and the sign-off run of this top have not run to an end. The only
 sign-off figures of the top are of the first routed top (RTL `000fcd2`,
 `runs/top_signoff.rst`).
+
+The RTL of `13670c3` answers the five worst paths of that top with
+register stages half-way along the spine and a multiplexer in place of the
+result port's clock gate. It passes the testbench and has been
+synthesized (35,949 cells), but it has not been placed or routed, and the
+flow's fences do not yet hold its new stages half-way (see the open items).
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
@@ -43,22 +49,22 @@ RTL and flow that made it.
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, and again rebuilt at 1dad18f); top, RTL d3a377c (flow cd39e27): -279.5 ps placed and after the tree, -485.4 ps with global routing parasitics, -377.0 ps (TNS -83.7 ns) extracted after the first routing pass, -298.3 ps on the ECO's own view; earlier RTL in the records; first routed top at sign-off (RTL 000fcd2): -660 ps | runs/tile_place_route.rst, runs/top_final_pass.rst, runs/top_signoff.rst |
 | Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c: +6.4 ps after the tree, -61.1 ps with global routing parasitics, -98.9 ps extracted after the first routing pass, +10.0 ps on the ECO's own view after 5,207 hold buffers; first routed top at sign-off (RTL 000fcd2, no ECO): -169.3 ps at FF | runs/tile_place_route.rst, runs/top_final_pass.rst, runs/top_signoff.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
-| First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
+| First drain beat at the east port | 12 cycles | 11 for every tile (RTL 3013827 on; 10 from a8ce244, 9 at 000fcd2) | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,172 at synthesis, 51,794 placed, 62,812 after the tree, 70,084 after the ECO | runs/top_final_pass.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | RTL 13670c3: 35,949 at synthesis, 12% over the plan and within the limit file's 1.5 times; RTL d3a377c: 32,172 at synthesis (32,198 with the current tools), 51,794 placed, 62,812 after the tree, 70,084 after the ECO | runs/top_final_pass.rst |
 | SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`) | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
 | Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top of d3a377c: no final GDS, sign-off not run; first routed top (RTL 000fcd2, 35,968 router violations): timing fails (setup -660 ps, hold -169 ps), routing check stopped, power, IR drop, DRC and LVS not run | runs/tile_place_route.rst, runs/top_final_pass.rst, runs/top_signoff.rst |
 
-Drain latency measured by the testbench on the RTL of `a8ce244`, from the
+Drain latency measured by the testbench on the RTL of `13670c3`, from the
 accepting edge to the beat on `m_res_data` (`scripts/drain_table.sh`):
 
 | Tile | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Cycles | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 |
+| Cycles | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 |
 
 Worst slack of the register file's ports in the final tile rebuilt at
 `1dad18f` (`scripts/regfile_slack.tcl` on its final database and
@@ -78,8 +84,8 @@ the flow of `d21394f`):
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the bit-exact reference model and its cases, the RTL of both levels,
 the self-checking testbench (nine runs, all passing), coverage (top 99.8% of
-lines and 99.8% of branches on the RTL of `a8ce244`, tile 100% and 100%) and the mutant bars (top 27 of
-30 and 18 of 20, tile 29 of 30 and 19 of 20; the survivors and why each is
+lines and 99.8% of branches on the RTL of `13670c3`, tile 100% and 100%) and the mutant bars (top 27 of
+30 and 17 of 20 on the RTL of `13670c3`, tile 29 of 30 and 19 of 20; the survivors and why each is
 taken to be invisible at the ports are in `runs/mutants.rst`). The tile as a whole: its full sign-off
 run passes every check (gate simulation, equivalence, structure, crossings,
 placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
@@ -108,7 +114,16 @@ Open, each listed in `signoff/pending`:
   SRAM's read register to the broadcast root (-304 ps), the weight input's
   valid to the weight FIFO's clock gates (-257 ps) and `m_res_ready` to
   the result FIFO's clock gate (-243 ps), each over about 700 um of spine
-  (`runs/top_hops.rst`);
+  (`runs/top_hops.rst`). The RTL from `ef6036a` to `13670c3` answers them
+  and the broadcast root's hop to the far quarter banks (-377.0 ps), and
+  has not been through the flow. Its new stages stand half-way only if
+  global placement fences them, which the flow does not do yet: the half
+  banks (`broadcast.half_*`, bits of half 0 under the channel between T3
+  and T4, bits of half 1 between T11 and T12), `west_request` and
+  `chunk_return` half-way between the west end and the centre,
+  `east_request` and `ring_return` half-way between the centre and the
+  east end, and `weight_hop` half-way between the west end and the weight
+  FIFO's fence;
 - the top's clock and the core skew across the tile boundary: on the first
   routed top, flat timing with the tile's netlist and parasitics in all 16
   places gives 117 ps at SS and 129 ps at FF between T8 and T9, against
@@ -122,7 +137,7 @@ run of the tile and the first routed top used (the tile's RTL is unchanged
 since `1399c7f`). From here on an RTL
 change needs a reason from a report, a review finding or a failing test, named
 in its commit. Coverage runs in CI at both levels. Since freeze the top's RTL
-has changed seven times, each for paths of the routed top: the result
+has changed thirteen times, each for paths of the routed top: the result
 register at the east edge and the tile scan inputs gated in the RTL
 (`5084b3f`), the command push registered beside the queue (`56d4010`) and
 every result beat written into the FIFO (`a8ce244`), with their reasons in
@@ -131,7 +146,14 @@ the east end (`81d6339`), a branch level in the core reset's distribution
 (`451a2ca`), a one-hot write pointer in the result FIFO (`c9be83d`) and the
 weight FIFO's and activation buffer's resets from the centre branch
 (`788b5e9`), each for a path of the routed top named in
-`runs/top_hops.rst`. Measured at freeze:
+`runs/top_hops.rst`; then the result port's output register held by a
+multiplexer instead of a clock gate (`ef6036a`), request stages and
+return stages for the SRAMs in each half of the spine (`f24b339`,
+`a4c2d6c`, kept apart from equal registers in synthesis by `13670c3`),
+half banks in the broadcast network (`3013827`, drain latency 11 cycles)
+and a push stage for the weight beats (`7b5c877`), each for a path named
+in the record of the first routing pass and ECO of `d3a377c`. Measured at
+freeze:
 
 | Level | Die | Cell area | Utilization |
 |---|---|---|---|
