@@ -59,6 +59,25 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
             collect.quarter_data [expr {128 * $quarter}] [expr {128 * $quarter + 127}] \
             collect.quarter_valid $quarter $quarter]
 }
+# Half banks and spine stages, half-way along each hop
+# Each half bank feeds the two quarter banks on its side, so it stands
+# between them. The west request, chunk return and weight push stages
+# stand half-way between the west end and the centre, the east request and
+# ring return stages half-way between the centre and the rings.
+for {set half 0} {$half < 2} {incr half} {
+    set centre [channel_centre [lindex $tiles [expr {8 * $half + 3}]] [lindex $tiles [expr {8 * $half + 4}]]]
+    fence half_$half [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
+        [list broadcast.half_data [expr {128 * $half}] [expr {128 * $half + 127}] \
+            broadcast.half_op [expr {60 * $half}] [expr {60 * $half + 59}] \
+            broadcast.half_sc [expr {64 * $half}] [expr {64 * $half + 63}] \
+            broadcast.half_valid $half $half broadcast.half_rst $half $half]
+}
+set centre [channel_centre [lindex $tiles 2] [lindex $tiles 3]]
+fence west_stages [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
+    {west_request. 0 -1 chunk_return. 0 -1 weight_hop. 0 -1}
+set centre [channel_centre [lindex $tiles 11] [lindex $tiles 12]]
+fence east_stages [expr {$centre - 30}] [expr {$spine_low + 27.5}] [expr {$centre + 30}] [expr {$spine_low + 43}] \
+    {east_request. 0 -1 ring_return. 0 -1}
 set centre [channel_centre [lindex $tiles 7] [lindex $tiles 8]]
 fence centre [expr {$centre - 40}] [expr {$spine_low + 10.8}] [expr {$centre + 40}] [expr {$spine_low + 27}] \
     {broadcast.root_ 0 -1 collect.data 0 127 collect.valid -1 -1}
