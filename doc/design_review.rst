@@ -129,7 +129,9 @@ folder and the README, or says that the run has not been made.
        after its first iteration. On the RTL of d3a377c with margins of 0.45 on M2 and
        0.3 on M3, global routing ended with no overflow and the first
        detailed pass left 23,910 violations (flow of cd39e27,
-       runs/top_final_pass.rst)
+       runs/top_final_pass.rst). Routed once to iteration 3 (flow of
+       9a0e0a5), global routing again ended with no overflow and the
+       router left 95 violations (runs/top_single_pass.rst)
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -154,7 +156,9 @@ folder and the README, or says that the run has not been made.
        placed and 65,983 after the tree with 8,880 hold buffers
        (runs/top_retimed.rst); on the RTL of d3a377c, 32,172 at synthesis, 51,794
        placed, 62,812 after the tree and 70,084 after the ECO's 2,065
-       repair and 5,207 hold buffers (runs/top_final_pass.rst)
+       repair and 5,207 hold buffers (runs/top_final_pass.rst); routed
+       once (flow of 9a0e0a5), 51,792 placed and 62,829 after the tree and
+       at sign-off (runs/top_single_pass.rst)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
@@ -175,7 +179,10 @@ folder and the README, or says that the run has not been made.
        (runs/top_retimed.rst); on the RTL of d3a377c, -377.0 ps extracted after the
        first routing pass, worst the broadcast root to the quarter banks
        and the sequencer's read address to the west key SRAM wrapper, not
-       SRAM reads (runs/top_final_pass.rst)
+       SRAM reads (runs/top_final_pass.rst); at sign-off of the top routed
+       once (flow of 9a0e0a5) -440.1 ps at SS, worst the same read address
+       hop with 294 ps of trunk skew, not SRAM reads
+       (runs/top_single_pass.rst)
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow

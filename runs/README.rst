@@ -348,3 +348,23 @@ record of each run that decided something is in this folder.
      - 0 at global routing
      - 23,910 router violations
      - 11,960.7 routed; 12,499.5 after the ECO
+   * - top_single_pass
+     - top
+     - d3a377c, flow 9a0e0a5
+     - GDS from one routing pass (iteration 3), no repair after the tree; sign-off run
+     - -440.1 at sign-off
+     - -93.2
+     - -194.3 at FF
+     - 0 at global routing
+     - 95 router violations, 13 shorts at LVS; DRC deck not ended
+     - 11,961.3
+   * - top_single_pass (spine stages)
+     - top
+     - ef6036a to bc2ab75 (not in the main line)
+     - global routing
+     - -1,116.1 placed, -1,963.9 at global routing
+     - -264.6
+     - -863.0 at global routing
+     - 0
+     - not routed
+     - 13,250.4 after the tree

@@ -20,38 +20,36 @@ of `aaac6c4` (the run before it failed only the record check, on the drain
 latency recorded before the RTL of `a8ce244`, 9 cycles against 10). The RTL passes its testbench, coverage and
 mutant checks at both levels.
 
-The top of the current RTL (`d3a377c`) is routed in its first pass and
-repaired by the ECO, but has no final GDS yet (`runs/top_final_pass.rst`):
-global routing ends with no overflow at -485.4 ps (TNS -53.7 ns), the first
-detailed routing pass (router stopped after iteration 0) leaves 23,910
-violations and times at -377.0 ps (TNS -83.7 ns, hold -98.9 ps) with
-extracted parasitics, and the ECO brings its own view to -298.3 ps (TNS
--57.2 ns) and hold +10.0 ps with 2,065 repair and 5,207 hold buffers. The
-second routing pass, bounded at iteration 3 from `cd39e27`, the finish
-stage and the sign-off run of this top have not run to an end. The only
-sign-off figures of the top are of the first routed top (RTL `000fcd2`,
-`runs/top_signoff.rst`).
+The top of the current RTL (`d3a377c`) has a final GDS from `make top` at
+`9a0e0a5`, routed once with the router bounded at iteration 3 and no repair
+after the tree (`runs/top_single_pass.rst`). Its sign-off run fails: setup
+-440.1 ps at SS (TNS -93.2 ns), hold -194.3 ps at FF, 3,312 pins over the
+slew limit, the router's 95 violations (13 shorts at LVS), and a static
+drop of 3.46% on VDD and 14.5% on VSS. Equivalence, the RTL match, gate
+simulation, structure, crossings, placement, macros, grid, power
+(349.1 mW), corners, parasitics, constraints and exceptions pass. The DRC
+deck had not ended when this was written.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
-![Top of d3a377c after its first routing pass and ECO](runs/cae_top_routed.png)
+![Final top of d3a377c, routed once](runs/cae_top_routed.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, and again rebuilt at 1dad18f); top, RTL d3a377c (flow cd39e27): -279.5 ps placed and after the tree, -485.4 ps with global routing parasitics, -377.0 ps (TNS -83.7 ns) extracted after the first routing pass, -298.3 ps on the ECO's own view; earlier RTL in the records; first routed top at sign-off (RTL 000fcd2): -660 ps | runs/tile_place_route.rst, runs/top_final_pass.rst, runs/top_signoff.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c: +6.4 ps after the tree, -61.1 ps with global routing parasitics, -98.9 ps extracted after the first routing pass, +10.0 ps on the ECO's own view after 5,207 hold buffers; first routed top at sign-off (RTL 000fcd2, no ECO): -169.3 ps at FF | runs/tile_place_route.rst, runs/top_final_pass.rst, runs/top_signoff.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off (flow 9a0e0a5, one routing pass, no repair after the tree): -440.1 ps (783 endpoints, TNS -93.2 ns); -300.3 ps after the tree, -620.9 ps with global routing parasitics, 294 ps of it clock skew from the trunk | runs/tile_place_route.rst, runs/top_single_pass.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off (flow 9a0e0a5): -86.2 ps at SS, -194.3 ps at FF (2,282 endpoints), +6.4 ps after the tree | runs/tile_place_route.rst, runs/top_single_pass.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,172 at synthesis, 51,794 placed, 62,812 after the tree, 70,084 after the ECO | runs/top_final_pass.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,174 at synthesis, 51,792 placed, 62,829 after the tree and at sign-off | runs/top_single_pass.rst |
 | SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`) | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
-| Static IR drop | 1% tile, 2% top | tile: 0.14%; top: not run | runs/tile_place_route.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS; top of d3a377c: no final GDS, sign-off not run; first routed top (RTL 000fcd2, 35,968 router violations): timing fails (setup -660 ps, hold -169 ps), routing check stopped, power, IR drop, DRC and LVS not run | runs/tile_place_route.rst, runs/top_final_pass.rst, runs/top_signoff.rst |
+| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c: VDD 3.46%, VSS 14.5% | runs/tile_place_route.rst, runs/top_single_pass.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5); top of d3a377c: fails on slack, electrical, clocks, IR drop, routing and LVS, DRC not ended | runs/tile_place_route.rst, runs/top_single_pass.rst |
 
 Drain latency measured by the testbench on the RTL of `a8ce244`, from the
 accepting edge to the beat on `m_res_data` (`scripts/drain_table.sh`):
@@ -91,29 +89,29 @@ scripts pass on the first routed top and the current RTL.
 
 Open, each listed in `signoff/pending`:
 
-- the top's final GDS: `make top` runs two routing passes with the ECO
-  between them. On `d3a377c` the first pass and the ECO have run; the
-  second pass (global routing of the repaired top, then the router bounded
-  at iteration 3, about two and a half hours on the retimed top) and the
-  finish stage have not. Without the bound the second pass never ended on
-  the retimed top (3,620 violations at iteration 8 after five hours,
-  `runs/top_retimed.rst`);
-- the top's sign-off: no `signoff run` on a GDS of the current RTL. On the
-  first routed top (`000fcd2`) the routing, power, IR drop, DRC and LVS
-  checks did not finish (`runs/top_signoff.rst`);
-- the top's setup: -377.0 ps extracted after the first routing pass of
-  `d3a377c` and -298.3 ps on the ECO's view. The worst paths at global
-  routing are hops from a register at the centre to one at an end: the
-  sequencer's read address to the key SRAM wrappers (-485 ps), a value
-  SRAM's read register to the broadcast root (-304 ps), the weight input's
-  valid to the weight FIFO's clock gates (-257 ps) and `m_res_ready` to
-  the result FIFO's clock gate (-243 ps), each over about 700 um of spine
-  (`runs/top_hops.rst`);
-- the top's clock and the core skew across the tile boundary: on the first
-  routed top, flat timing with the tile's netlist and parasitics in all 16
-  places gives 117 ps at SS and 129 ps at FF between T8 and T9, against
-  100 ps, and the result port's registers are 134 ps from the ports' mean
-  clock arrival against 47 ps (`runs/top_signoff.rst`).
+- the top's timing and slew: the flow's single routing pass (from
+  `9a0e0a5`) has no repair after the tree, so slew, hold and setup are
+  left as routed. The ECO pass (`TOP_ECO_PASS=1`) repairs them but needs
+  about 1.5 hours more than a session that starts from an empty build
+  folder can give it;
+- the top's clock: global routing takes parts of the trunk down to M2 and
+  M3 although clock nets are given M4 to M7, so the trunk's branches
+  arrive up to 294 ps apart on the worst path and the AXI4-Lite to core
+  transfers miss hold by up to 194 ps (`runs/top_single_pass.rst`). The
+  port registers stand up to 83 ps from the ports' mean clock arrival
+  against 47 ps;
+- the top's layout: the router's 95 violations at iteration 3 (13 shorts,
+  some to VDD and VSS), the VSS drop of 14.5% in the west half, not yet
+  explained, and the DRC deck, which had not ended;
+- the spine stages for the worst hops (half banks, request and return
+  stages, weight push stage, `ef6036a` to `bc2ab75`) pass the bench and
+  the function checks but missed by -1,964 ps at global routing, because
+  global placement put the entry clock gates of the result FIFO and the
+  command queue 400 to 600 um from their registers. They stay in the
+  history, not in the main line's RTL;
+- the core skew across the tile boundary and the flat timing of both
+  levels (`scripts/flat_timing.tcl`), on the first routed top 117 ps at SS
+  against 100 ps (`runs/top_signoff.rst`).
 
 ## RTL freeze
 
