@@ -83,9 +83,9 @@ run passes every check (gate simulation, equivalence, structure, crossings,
 placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
 LVS, setup and hold in every mode and corner), with its figures recorded in
 `runs/signoff.csv`. CI (`bash .ci/run`, eight steps) passes in a fresh clone
-with an empty HOME at `1dad18f` and again at `b8d8c7e`, each in about 22 minutes. The project's scan
-shift, SLVT share (5.7% at the top, 0.0% in the tile) and drain table
-scripts pass on the first routed top and the current RTL.
+with an empty HOME at `f7e0b0e`, as before at `1dad18f` and `b8d8c7e`. On the
+final top of `d3a377c` the project's scan shift simulation passes through
+all 36 chains, and the SLVT share is 5.0% (0.0% in the tile).
 
 Open, each listed in `signoff/pending`:
 
@@ -150,8 +150,9 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make tile` | the tile from RTL to GDS and its views |
-| `make tile-abstract` then `make top-cts TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top up to its tree against the globally routed tile's abstract, while the tile is routed in detail |
-| `make top` | the top from RTL to GDS: two routing passes with the ECO between them (`top-route`, `top-eco`, `top-reroute`, `top-finish`) |
+| `make tile-abstract` then `make top TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top against the globally routed tile's abstract, while the tile is routed in detail; its finish stage needs the tile's final GDS |
+| `make top` | the top from RTL to GDS with one routing pass, the router bounded at iteration 3 (`top-route`, `top-finish`) |
+| `make top TOP_ECO_PASS=1` | the same with the repair ECO between two routing passes (`top-route`, `top-eco`, `top-reroute`, `top-finish`), about 1.5 hours more |
 | `make signoff` | both levels to GDS, `signoff run` and the own checks |
 | `make power-sources` | regenerates the top's supply feed points for sign-off from its power grid |
 | `make ci` | the test command that CI runs |
