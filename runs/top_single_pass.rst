@@ -203,3 +203,48 @@ not fenced, and both places lie at the edge of a new fence (the third
 quarter bank, the second half bank). This change therefore stays out of
 the main line until the clock gates and reset stages are held beside
 their registers.
+
+The kit's DRC deck ran in 665 windows of the GDS. After two hours it had
+checked 338 of them, with 242,915 items, most on via enclosure rules
+(``V5.M6.AUX.2`` 58,986, ``V4.M5.AUX.2`` 56,498, ``V7.M8.AUX.2``
+50,930, ``V2.M3.AUX.2`` 28,208), then ``LIG.S.4-5`` and ``M4.S.5``. It
+had not ended when this record was committed, so ``drc`` has no verdict
+and its classes were not compared with a stock block's.
+
+Own scripts
+-----------
+
+``make checks-top`` on the final top: the scan shift simulation passes
+through all 36 chains (87,886 flops), and the SLVT share is 5.0% (LVT
+27.7%, RVT 67.3%). Flat timing in OpenSTA with the tile's final netlist
+and parasitics in all 16 places fails in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Skew across the tile boundary (ps)
+   * - func, capture
+     - SS
+     - -440.1
+     - -100.5
+     - 167.2
+   * - shift
+     - SS
+     - +1,109.7
+     - -100.5
+     - 167.2
+   * - func, capture, shift
+     - FF
+     - -219.7 (+1,417.7 in shift)
+     - -194.3
+     - 149.6
+
+The worst skew lies between T8's collection registers and the collection
+bank under it, and the worst hold path there is T8's ``collect_valid``
+into ``collect.bank_valid[8]``. Since flat timing stopped the make target,
+``scripts/drain_table.sh`` ran on its own and passes: 10 cycles for every
+tile.
