@@ -85,7 +85,8 @@ LVS, setup and hold in every mode and corner), with its figures recorded in
 `runs/signoff.csv`. CI (`bash .ci/run`, eight steps) passes in a fresh clone
 with an empty HOME at `f7e0b0e`, as before at `1dad18f` and `b8d8c7e`. On the
 final top of `d3a377c` the project's scan shift simulation passes through
-all 36 chains, and the SLVT share is 5.0% (0.0% in the tile).
+all 36 chains, the SLVT share is 5.0% (0.0% in the tile), and the drain
+table gives 10 cycles for every tile.
 
 Open, each listed in `signoff/pending`:
 
@@ -109,9 +110,10 @@ Open, each listed in `signoff/pending`:
   global placement put the entry clock gates of the result FIFO and the
   command queue 400 to 600 um from their registers. They stay in the
   history, not in the main line's RTL;
-- the core skew across the tile boundary and the flat timing of both
-  levels (`scripts/flat_timing.tcl`), on the first routed top 117 ps at SS
-  against 100 ps (`runs/top_signoff.rst`).
+- the core skew across the tile boundary and flat timing of both levels
+  (`scripts/flat_timing.tcl`): on the final top of `d3a377c` with the
+  tile in all 16 places, 167.2 ps at SS and 149.6 ps at FF against 100 ps,
+  setup -440.1 ps and hold -194.3 ps (`runs/top_single_pass.rst`).
 
 ## RTL freeze
 
