@@ -16,6 +16,10 @@ TOP_TILE_LIB_SS ?= $(TOP_TILE_VIEWS_DIR)/cae_tile_SS.lib
 TOP_TILE_LIB_FF ?= $(TOP_TILE_VIEWS_DIR)/cae_tile_FF.lib
 TOP_TILE_GDS ?= $(BUILD)/cae_tile/6_final.gds
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+# The repair ECO on the routed top times the tiles with their final views,
+# whichever views the top was built against.
+TOP_TILE_FINAL_LIB_SS ?= $(BUILD)/cae_tile/views/cae_tile_SS.lib
+TOP_TILE_FINAL_LIB_FF ?= $(BUILD)/cae_tile/views/cae_tile_FF.lib
 
 TOP_ENV := DESIGN=cae_top BUILD_DIR=$(TOP_DIR) LEVEL_DIR=flow/top SDC_FILE=$(TOP_SDC) \
 	TOP_LAYER=M7 CLOCK_PERIOD_PS=941 PLACE_DENSITY=0.60 TMPDIR=/tmp \
@@ -35,18 +39,18 @@ define top_run
 endef
 
 # Routing passes
-# By default the top is routed once, with the router bounded at iteration 3,
-# and finished from 5_route, which takes the top from the tree to GDS in
-# about three hours. TOP_ECO_PASS=1 adds the repair ECO on the routed
-# database: a first routing pass bounded at iteration 0 gives it extracted
-# parasitics, and the repaired top is routed again (5_3, 5_4) and finished
-# from 5_4_route, about 1.5 hours more.
-TOP_ECO_PASS ?= 0
+# The top is routed once with the router bounded at iteration 3 (5_route).
+# The repair ECO then rebalances the clock branches, repairs slew,
+# capacitance and hold on the extracted parasitics (5_2_eco), and the
+# repaired top is routed again (5_3, 5_4). The trim ECO balances the
+# branches and repairs hold once more on the final parasitics and routes
+# only the changed nets (5_5_trim), and the top is finished from there.
+# TOP_ECO_PASS=0 finishes from 5_route instead, which saves about two hours
+# and leaves the top unrepaired after the tree.
+TOP_ECO_PASS ?= 1
 ifeq ($(TOP_ECO_PASS),1)
-TOP_FIRST_ROUTE_ITER := 0
-TOP_ROUTED := 5_4_route
+TOP_ROUTED := 5_5_trim
 else
-TOP_FIRST_ROUTE_ITER := 3
 TOP_ROUTED := 5_route
 endif
 
@@ -63,10 +67,13 @@ TOP_INPUTS_global_place := $(TOP_DIR)/2_2_pdn.odb flow/top/place_global.tcl \
 TOP_INPUTS_place := $(TOP_DIR)/3_1_global_place.odb flow/top/place_detail.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_TILE_LIB_SS) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/settings flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_eco := $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/eco.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_eco := $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/eco.tcl flow/top/clock_trunk.tcl \
+	flow/top/clock_balance.tcl $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_reroute := $(TOP_DIR)/5_2_eco.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_trim := $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/5_4_route.spef flow/top/trim.tcl flow/top/clock_trunk.tcl \
+	flow/top/clock_balance.tcl $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_DIR)/hash/tools: FORCE
@@ -74,7 +81,7 @@ $(TOP_DIR)/hash/tools: FORCE
 	@{ yosys -V; openroad -version; } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The routing passes' setting, which the route and finish stages hash
+# The routing passes' setting, which the finish stage hashes
 $(TOP_DIR)/hash/settings: FORCE
 	@mkdir -p $(@D)
 	@echo "TOP_ECO_PASS=$(TOP_ECO_PASS)" > $@.new
@@ -93,10 +100,11 @@ $(TOP_DIR)/hash/global_place: $(TOP_DIR)/2_2_pdn.odb
 $(TOP_DIR)/hash/place: $(TOP_DIR)/3_1_global_place.odb
 $(TOP_DIR)/hash/cts: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/hash/global_route: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/settings
-$(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb
+$(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/global_reroute: $(TOP_DIR)/5_2_eco.odb
 $(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb
+$(TOP_DIR)/hash/trim: $(TOP_DIR)/5_4_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/finish: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS)
 
 # Stages
@@ -126,10 +134,11 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/hash/global_route
 	$(call top_run,5_1_global_route,$(call top_openroad,route_global))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/hash/route
-	$(call top_run,5_route,ROUTE_END_ITER=$(TOP_FIRST_ROUTE_ITER) $(call top_openroad,route_detail))
+	$(call top_run,5_route,ROUTE_END_ITER=3 $(call top_openroad,route_detail))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/hash/eco
-	$(call top_run,5_2_eco,$(call top_openroad,eco))
+	$(call top_run,5_2_eco,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
+		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) $(call top_openroad,eco))
 
 # Second routing pass, on the ECO's repaired database
 $(TOP_DIR)/5_3_global_route.odb: $(TOP_DIR)/hash/global_reroute
@@ -138,6 +147,11 @@ $(TOP_DIR)/5_3_global_route.odb: $(TOP_DIR)/hash/global_reroute
 $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/hash/reroute
 	$(call top_run,5_4_route,ROUTE_FROM=5_3_global_route ROUTE_TO=5_4_route ROUTE_END_ITER=3 \
 		$(call top_openroad,route_detail))
+
+# Trim ECO on the second pass, routing only the changed nets
+$(TOP_DIR)/5_5_trim.odb: $(TOP_DIR)/hash/trim
+	$(call top_run,5_5_trim,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
+		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) $(call top_openroad,trim))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish
 	$(call top_run,6_final,FINISH_FROM=$(TOP_ROUTED) $(call top_openroad,finish))
@@ -154,7 +168,7 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 	$(call check_floorplan,cae_top,$<,M7)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-cts top-global-route \
-	top-route top-eco top-reroute top-finish check-floorplan-tile check-floorplan-top FORCE
+	top-route top-eco top-reroute top-trim top-finish check-floorplan-tile check-floorplan-top FORCE
 FORCE:
 
 top: top-finish
@@ -168,6 +182,7 @@ top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
 top-reroute: $(TOP_DIR)/5_4_route.odb
+top-trim: $(TOP_DIR)/5_5_trim.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Tile abstract after global routing, one corner a session

@@ -81,3 +81,89 @@ proc delay_group {root_net count master} {
     }
     return $net
 }
+
+# The tile's insertion delay in ps, from its clock pin's max_clock_tree_path
+# in the SS timing view
+proc tile_insertion_delay {} {
+    set file [open $::env(TILE_LIB_SS)]
+    set tile_lib [read $file]
+    close $file
+    if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $tile_lib -> insertion]} {
+        error "clock: no insertion delay on the tile's clock pin in $::env(TILE_LIB_SS)"
+    }
+    return $insertion
+}
+
+# The branch above a clock pin
+# A branch starts at the first net up the tree that a trunk or delay buffer,
+# a copy of one that the builder made, a clock gate or a port drives.
+proc branch_of {net} {
+    global branch_by_net
+    set path {}
+    while 1 {
+        set name [$net getName]
+        if {[dict exists $branch_by_net $name]} {
+            set branch [dict get $branch_by_net $name]
+            break
+        }
+        lappend path $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set branch $name
+            break
+        }
+        set inst [$driver getInst]
+        set inst_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^clk_(trunk|delay)_|clone} $inst_name] || [string match ICG* $master]} {
+            set branch $name
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "cts: the clock path [join $path { <- }] ends on $inst_name ($master)"
+        }
+        set net [$input getNet]
+    }
+    foreach name $path {
+        dict set branch_by_net $name $branch
+    }
+    return $branch
+}
+
+proc branch_arrivals {} {
+    global branch_by_net tile_insertion
+    set branch_by_net {}
+    set sums {}
+    set weights {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *DFF* $master] || [string match SDF* $master]} {
+            set extra 0.0
+            set weight 1
+        } elseif {$master eq "cae_tile"} {
+            set extra $tile_insertion
+            set weight 1
+        } else {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} continue
+        set branch [branch_of [$iterm getNet]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "cts: no clock arrival at [get_full_name $pin]"
+        }
+        dict incr weights $branch $weight
+        if {![dict exists $sums $branch]} {
+            dict set sums $branch 0.0
+        }
+        dict set sums $branch [expr {[dict get $sums $branch] + $weight * ($arrival + $extra)}]
+    }
+    set means {}
+    dict for {branch sum} $sums {
+        dict set means $branch [expr {$sum / [dict get $weights $branch]}]
+    }
+    return $means
+}

@@ -1,6 +1,8 @@
 # Top repair ECO on the routed database
 
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/clock_trunk.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 set ::clock_tree_built 1
 open_top_stage 5_route {SS FF}
@@ -20,6 +22,15 @@ proc count_violations {file} {
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_before.rpt
 puts "eco: before repair, [count_violations $build_dir/reports/eco_before.rpt] slew or capacitance violations (reports/eco_before.rpt)"
 report_stage 5_2_eco_before_repair
+
+# Balance the clock branches on the extracted parasitics
+# The tree was balanced on placement estimates, with clock wire timed as
+# M5. Routed, parts of the trunk went down to M2 and M3, and the branch
+# arrivals at SS spread by 272 ps, which put 275 ps of skew against the
+# worst setup path (runs/top_single_pass.rst).
+balance_branches eco
+# Port budgets count from the mean clock arrival at the registers
+read_flow_constraints
 
 # Repair slew, capacitance and hold
 # Hold is repaired at SS and FF even where that costs setup on the failing

@@ -14,17 +14,14 @@ open_top_stage $from_stage {SS FF}
 set_thread_count 12
 
 # Route
-# The router stops after iteration ROUTE_END_ITER (from the make file). In
-# the flow's single pass (the default) the top is routed once, to iteration
-# 3, and finished from 5_route. With TOP_ECO_PASS=1 the first pass stops
-# after iteration 0 and only gives the ECO its extracted parasitics (about an
-# hour on the top, 35,968 violations on 000fcd2); the second pass, on the
-# repaired top, stops after iteration 3. On the retimed top the violations
-# fell from 38,104 to 4,774 in iterations 0 to 3, and then only to 3,620 in
-# five more iterations of up to an hour each, without the router ending
-# (runs/top_retimed.rst, second detailed routing). The bound lets the flow
-# reach a GDS in about two and a half hours; what is left is for a fix of
-# its cause, not for more iterations.
+# The router stops after iteration ROUTE_END_ITER (from the make file), 3 in
+# both passes: the first gives the repair ECO its extracted parasitics, the
+# second routes the repaired top. On the retimed top the violations fell
+# from 38,104 to 4,774 in iterations 0 to 3, and then only to 3,620 in five
+# more iterations of up to an hour each, without the router ending
+# (runs/top_retimed.rst, second detailed routing). The bound lets each pass
+# end in about an hour; what is left is for a fix of its cause, not for more
+# iterations.
 if {![info exists ::env(ROUTE_END_ITER)] || ![string is integer -strict $::env(ROUTE_END_ITER)]} {
     error "route: ROUTE_END_ITER is not set to an iteration number"
 }

@@ -1,0 +1,96 @@
+# Clock branch balancing on extracted parasitics
+
+# The delay buffers above a branch net, from the loads up
+proc delay_chain {net} {
+    set chain {}
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^clk_delay_\d+$} [$inst getName]]} break
+        set input [[$inst findITerm A] getNet]
+        if {[llength [$input getITerms]] != 2} break
+        lappend chain $inst
+        set net $input
+    }
+    return $chain
+}
+
+# Arrival at a pin at SS
+proc pin_arrival {inst pin} {
+    set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "clock: no clock arrival at [$inst getName]/$pin"
+    }
+    return $arrival
+}
+
+# Bring every branch to one arrival
+# Each branch ends a chain of delay buffers at its root, as the tree left
+# it. The chains are shortened or lengthened so that every branch meets one
+# target, the earliest that each chain can reach, a buffer being worth the
+# chain's own delay per buffer. Returns the nets whose loads changed.
+proc balance_branches {stage} {
+    global cts_buffers trunk_count tile_insertion
+    set block [ord::get_db_block]
+    set tile_insertion [tile_insertion_delay]
+    set delay_master [lindex $cts_buffers 0]
+    set trunk_count 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_(?:trunk|delay|delay_tile)_(\d+)$} [$inst getName] -> number]} {
+            set trunk_count [expr {max($trunk_count, $number)}]
+        }
+    }
+
+    set means [branch_arrivals]
+    set sorted [lsort -real -stride 2 -index 1 $means]
+    puts [format "%s: %d clock branches from %.1f to %.1f ps at SS, extracted" $stage [dict size $means] \
+        [lindex $sorted 1] [lindex $sorted end]]
+    set chains {}
+    set target -1e9
+    dict for {branch mean} $means {
+        set chain [delay_chain [$block findNet $branch]]
+        set rate 25.0
+        if {[llength $chain]} {
+            set first [lindex $chain end]
+            set last [lindex $chain 0]
+            set rate [expr {([pin_arrival $last Y] - [pin_arrival $first A]) / [llength $chain]}]
+        }
+        dict set chains $branch [list $chain $rate]
+        set target [expr {max($target, $mean - $rate * [llength $chain])}]
+    }
+    puts [format "%s: target arrival %.1f ps" $stage $target]
+
+    set touched {}
+    set added 0
+    set removed 0
+    dict for {branch mean} $means {
+        lassign [dict get $chains $branch] chain rate
+        set change [expr {int(round(($target - $mean) / $rate))}]
+        if {$change > 0} {
+            set root [expr {[llength $chain] ? [[[lindex $chain end] findITerm A] getNet] : [$block findNet $branch]}]
+            lappend touched [$root getName]
+            delay_group $root $change $delay_master
+            incr added $change
+        } elseif {$change < 0} {
+            # Take buffers off at the root end, so that the branch net and
+            # its wiring stay as routed
+            for {set k 0} {$k < -$change && $k < [llength $chain]} {incr k} {
+                set inst [lindex $chain end-$k]
+                set root [[$inst findITerm A] getNet]
+                set out [[$inst findITerm Y] getNet]
+                set loads [lsearch -all -inline -not -exact [$out getITerms] [$inst findITerm Y]]
+                odb::dbInst_destroy $inst
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $root
+                }
+                odb::dbNet_destroy $out
+                lappend touched [$root getName]
+                incr removed
+            }
+        }
+    }
+    puts "$stage: $removed delay buffers taken off and $added added at the branch roots"
+    return [lsort -unique $touched]
+}
