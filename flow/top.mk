@@ -42,14 +42,21 @@ endef
 # The top is routed once with the router bounded at iteration 3 (5_route).
 # The repair ECO then rebalances the clock branches, repairs slew,
 # capacitance and hold on the extracted parasitics (5_2_eco), and the
-# repaired top is routed again (5_3, 5_4). The trim ECO balances the
-# branches and repairs hold once more on the final parasitics and routes
-# only the changed nets (5_5_trim), and the top is finished from there.
-# TOP_ECO_PASS=0 finishes from 5_route instead, which saves about two hours
+# repaired top is routed again (5_3, 5_4) and finished from 5_4_route.
+# TOP_ECO_PASS=0 finishes from 5_route instead, which saves about 1.5 hours
 # and leaves the top unrepaired after the tree.
+# TOP_TRIM=1 adds the trim ECO, which balances the branches and repairs
+# setup and hold once more on the final parasitics (5_5_trim), and finishes
+# from there. Its detailed routing stopped with DRT-1231 on a pin of an
+# unchanged register (runs/top_eco_pass.rst), so it is off by default.
 TOP_ECO_PASS ?= 1
+TOP_TRIM ?= 0
 ifeq ($(TOP_ECO_PASS),1)
+ifeq ($(TOP_TRIM),1)
 TOP_ROUTED := 5_5_trim
+else
+TOP_ROUTED := 5_4_route
+endif
 else
 TOP_ROUTED := 5_route
 endif

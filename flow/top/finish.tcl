@@ -3,7 +3,7 @@
 source [file dirname [info script]]/open.tcl
 
 set ::clock_tree_built 1
-# FINISH_FROM is 5_route in the single pass, 5_5_trim after the ECO pass.
+# FINISH_FROM is 5_route, 5_4_route or 5_5_trim, as the make file sets it.
 if {![info exists ::env(FINISH_FROM)]} {
     error "finish: FINISH_FROM is not set"
 }

@@ -13,28 +13,40 @@ foreach corner {SS FF} {
 set_thread_count 12
 report_stage 5_5_trim_before
 
-# Note each cell's master and place as routed
+# Note each cell's footprint and place as routed
+# The cell flavours differ only in their threshold implant, so a cell that
+# changes flavour keeps its wires.
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
 set routed {}
 foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set routed [$inst getName] [list [footprint $inst] [$inst getLocation]]
 }
 
-# Balance the clock branches and repair hold
+# Balance the clock branches
 # The second routing pass gives the clock nets other wires than the first,
 # on which the ECO balanced them, so the branches are balanced once more on
 # the final parasitics. Only the changed nets are routed again.
 global_route -start_incremental
 set touched [balance_branches trim]
 read_flow_constraints
+
+# Repair setup by flavour swaps, then slew and hold
+# On the repaired top of d3a377c, swaps alone took the worst setup slack
+# from -485.0 to -249.7 ps in a minute, and size changes added little
+# while moving cells off their wires.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 100
 
 # Legalize the new and resized cells only
-# Cells that kept their master are locked, so that their wires stay valid.
+# Cells that kept their footprint are locked, so that their wires stay valid.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [footprint $inst]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -55,7 +67,7 @@ set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]
-        && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        && [dict get $routed $name] eq [list [footprint $inst] [$inst getLocation]]} continue
     incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
