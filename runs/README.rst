@@ -368,3 +368,33 @@ record of each run that decided something is in this folder.
      - 0
      - not routed
      - 13,250.4 after the tree
+   * - top_eco_pass
+     - top
+     - d3a377c, flow 72dda6f
+     - GDS after the ECO pass (branches rebalanced, second routing pass); full sign-off run with --record
+     - -485.0 at sign-off
+     - -95.1
+     - -46.7 at SS, -39.7 at FF
+     - 0 at both global routings
+     - 153 router violations, 23 shorts at LVS, 8 DRC markers beyond a stock block's
+     - 12,561.8
+   * - top_eco_pass (trim)
+     - top
+     - d3a377c, flow 69b844c
+     - trim stage stopped at detailed routing iteration 2 (DRT-1231)
+     - -249.7 in a probe of flavour swaps on 5_4_route
+     - -22.1
+     - -62.5 in the probe, before hold repair
+     - 0
+     - 5,562 router violations after iteration 1
+     -
+   * - top_spine_stages
+     - top
+     - spine stages (b76fc45)
+     - after the tree
+     - -169.5 placed, -187.2 after the tree
+     - -9.5
+     - +6.1
+     - not run
+     - not routed
+     -

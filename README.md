@@ -20,36 +20,39 @@ of `aaac6c4` (the run before it failed only the record check, on the drain
 latency recorded before the RTL of `a8ce244`, 9 cycles against 10). The RTL passes its testbench, coverage and
 mutant checks at both levels.
 
-The top of the current RTL (`d3a377c`) has a final GDS from `make top` at
-`9a0e0a5`, routed once with the router bounded at iteration 3 and no repair
-after the tree (`runs/top_single_pass.rst`). Its sign-off run fails: setup
--440.1 ps at SS (TNS -93.2 ns), hold -194.3 ps at FF, 3,312 pins over the
-slew limit, the router's 95 violations (13 shorts at LVS), and a static
-drop of 3.46% on VDD and 14.5% on VSS. Equivalence, the RTL match, gate
-simulation, structure, crossings, placement, macros, grid, power
-(349.1 mW), corners, parasitics, constraints and exceptions pass. The DRC
-deck had not ended when this was written.
+The top of the current RTL (`d3a377c`) has a final GDS from `make top` with
+the ECO pass of `72dda6f` (`runs/top_eco_pass.rst`): routed once, its clock
+branches rebalanced and slew, capacitance and hold repaired on the extracted
+parasitics, routed again and finished from `5_4_route`. Its full sign-off run
+(`signoff run signoff/cae_top.toml --record`, on the flow of `69b844c`) fails:
+setup -485.0 ps at SS (832 endpoints, TNS -95.1 ns), hold -46.7 ps at SS and
+-39.7 ps at FF, 1,358 pins over the slew limit, one clock pin at 60.6 ps of
+slew against 60 ps, the router's 153 violations (23 shorts at LVS, 8 DRC
+markers beyond a stock block's), and the static drop (VDD 3.46%, 24.2 mV beside the east SRAMs; the VSS analysis had not ended when this was written). Equivalence,
+the RTL match, gate simulation, bench, coverage, mutants, structure,
+crossings, placement, macros, grid, power, corners, parasitics, constraints,
+exceptions and the port skew pass.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
-![Final top of d3a377c, routed once](runs/cae_top_routed.png)
+![Top of d3a377c after the ECO pass, routed](runs/cae_top_routed.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off (flow 9a0e0a5, one routing pass, no repair after the tree): -440.1 ps (783 endpoints, TNS -93.2 ns); -300.3 ps after the tree, -620.9 ps with global routing parasitics, 294 ps of it clock skew from the trunk | runs/tile_place_route.rst, runs/top_single_pass.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off (flow 9a0e0a5): -86.2 ps at SS, -194.3 ps at FF (2,282 endpoints), +6.4 ps after the tree | runs/tile_place_route.rst, runs/top_single_pass.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -485.0 ps (832 endpoints, TNS -95.1 ns), worst a ring SRAM read register to the broadcast root; -440.1 ps routed once without the ECO (9a0e0a5) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_single_pass.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -46.7 ps at SS (25 endpoints), -39.7 ps at FF (169 endpoints), against -194.3 ps at FF (2,282 endpoints) routed once | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,174 at synthesis, 51,792 placed, 62,829 after the tree and at sign-off | runs/top_single_pass.rst |
-| SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`) | runs/tile_place_route.rst, runs/top_place.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,174 at synthesis, 51,792 placed, 62,829 after the tree, 70,902 after the ECO and at sign-off | runs/top_single_pass.rst, runs/top_eco_pass.rst |
+| SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`), 4.8% in the flow's report after the ECO of d3a377c | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
-| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c: VDD 3.46%, VSS 14.5% | runs/tile_place_route.rst, runs/top_single_pass.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5); top of d3a377c: fails on slack, electrical, clocks, IR drop, routing and LVS, DRC not ended | runs/tile_place_route.rst, runs/top_single_pass.rst |
+| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c after the ECO pass: VDD 3.46%, VSS not ended when this was written (14.5% routed once) | runs/tile_place_route.rst, runs/top_eco_pass.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5); top of d3a377c after the ECO pass: fails on slack, electrical, clock slew (one pin), IR drop, routing, DRC and LVS | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 
 Drain latency measured by the testbench on the RTL of `a8ce244`, from the
 accepting edge to the beat on `m_res_data` (`scripts/drain_table.sh`):
@@ -83,37 +86,42 @@ run passes every check (gate simulation, equivalence, structure, crossings,
 placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
 LVS, setup and hold in every mode and corner), with its figures recorded in
 `runs/signoff.csv`. CI (`bash .ci/run`, eight steps) passes in a fresh clone
-with an empty HOME at `f7e0b0e`, as before at `1dad18f` and `b8d8c7e`. On the
-final top of `d3a377c` the project's scan shift simulation passes through
-all 36 chains, the SLVT share is 5.0% (0.0% in the tile), and the drain
-table gives 10 cycles for every tile.
+with an empty HOME at `73ed031` (the spine stages on the flow of
+`69b844c`), as before at `f7e0b0e` and `1dad18f`. On the single-pass top of
+`d3a377c` the project's scan shift simulation passes through all 36 chains,
+the SLVT share is 5.0% (0.0% in the tile), and the drain table gives 10
+cycles for every tile. The top's sign-off run after the ECO pass passes
+every function, equivalence, crossing, placement, grid, power and
+constraint check, and the port skew.
 
 Open, each listed in `signoff/pending`:
 
-- the top's timing and slew: the flow's single routing pass (from
-  `9a0e0a5`) has no repair after the tree, so slew, hold and setup are
-  left as routed. The ECO pass (`TOP_ECO_PASS=1`) repairs them but needs
-  about 1.5 hours more than a session that starts from an empty build
-  folder can give it;
-- the top's clock: global routing takes parts of the trunk down to M2 and
-  M3 although clock nets are given M4 to M7, so the trunk's branches
-  arrive up to 294 ps apart on the worst path and the AXI4-Lite to core
-  transfers miss hold by up to 194 ps (`runs/top_single_pass.rst`). The
-  port registers stand up to 83 ps from the ports' mean clock arrival
-  against 47 ps;
-- the top's layout: the router's 95 violations at iteration 3 (13 shorts,
-  some to VDD and VSS), the VSS drop of 14.5% in the west half, not yet
-  explained, and the DRC deck, which had not ended;
-- the spine stages for the worst hops (half banks, request and return
-  stages, weight push stage, `ef6036a` to `bc2ab75`) pass the bench and
-  the function checks but missed by -1,964 ps at global routing, because
-  global placement put the entry clock gates of the result FIFO and the
-  command queue 400 to 600 um from their registers. They stay in the
-  history, not in the main line's RTL;
+- the top's setup: -485.0 ps at SS after the ECO pass, on the hops across
+  the spine (ring SRAM read data to the broadcast root, 1,120 ps of data
+  delay). The spine stages for those hops are in the main line's RTL from
+  `b76fc45` (below), placed at -169.5 ps and -187.2 ps after the tree,
+  not yet routed. Slew repair on the routed top put weak buffers on long
+  wires; a trim stage with flavour swaps took a probe from -485.0 to
+  -249.7 ps, but its detailed routing stopped with DRT-1231, so it is off
+  by default (`TOP_TRIM=1`);
+- the top's hold (-46.7 ps at SS, -39.7 ps at FF, mostly scan shift paths)
+  and slew (1,358 pins), which the ECO on the first pass's parasitics left
+  after the second pass, and one SRAM read register's clock slew;
+- the top's layout: the router's 153 violations at iteration 3 (23 shorts
+  at LVS, 8 DRC markers beyond a stock block's, most beside the broadcast
+  root) and the static drop. The VSS drop lies along the top rail of the
+  spine's last row, where the power straps stopped exactly on the rail and
+  left it without vias; the grid's macro halos are one row smaller from
+  `73ed031`, not yet run;
+- the clock trunk: global routing takes parts of the trunk down to M2 and
+  M3 although clock nets are given M4 to M7, with a clock latency of about
+  1.1 ns at SS. The ECO now balances the branches on the extracted
+  parasitics (79 ps of spread after the second pass, against 272 ps);
 - the core skew across the tile boundary and flat timing of both levels
-  (`scripts/flat_timing.tcl`): on the final top of `d3a377c` with the
-  tile in all 16 places, 167.2 ps at SS and 149.6 ps at FF against 100 ps,
-  setup -440.1 ps and hold -194.3 ps (`runs/top_single_pass.rst`).
+  (`scripts/flat_timing.tcl`), last run on the single-pass top of
+  `d3a377c` (167.2 ps at SS against 100 ps), not run on the top after the
+  ECO pass. The scan shift simulation, the SLVT script and the drain table
+  were not run on it either.
 
 ## RTL freeze
 
