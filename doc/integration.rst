@@ -84,5 +84,5 @@ and every other port at 40% of its clock's period. Budgets count from the mean
 clock arrival at the port registers. Every stream input is registered at the
 edge and every output leaves from a register.
 
-A drain returns its first beat ten cycles after the request, for every tile,
+A drain returns its first beat eleven cycles after the request, for every tile,
 when the result FIFO is empty.

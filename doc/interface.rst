@@ -244,7 +244,7 @@ engine's ready outputs come from registers and are forced low during a core
 reset.
 
 The weight stream runs ahead of the commands: ``s_wgt_ready`` is high whenever
-the five-entry weight FIFO has room, so beats of later commands can be
+the seven-entry weight FIFO has room, so beats of later commands can be
 accepted early. ``s_act_ready`` is high only while the running command is
 still owed activation beats (the beats of a LOAD, the scale beats of PROJ,
 PROJK and CONV, and the bias beats of POS and CONTENT) and the buffer behind
@@ -267,10 +267,10 @@ group (every tile's vector written), the result FIFO has room for every beat
 already in flight plus this one, and the core is out of reset.
 
 The drain request register loads at the edge that accepts the request, and
-``m_res_data`` loads nine rising edges of ``clk`` later, when the result FIFO
+``m_res_data`` loads ten rising edges of ``clk`` later, when the result FIFO
 is empty and ``m_res_ready`` is high. A request offered in cycle *n* therefore
-gives its beat in cycle *n* + 10, which is the drain latency of ten cycles. It
-is the same for every tile.
+gives its beat in cycle *n* + 11, which is the drain latency of eleven cycles.
+It is the same for every tile.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1

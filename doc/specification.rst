@@ -384,13 +384,22 @@ the macro. The kit's simulation model of ``fakeram_256x128`` ORs each write
 into the old word, so simulation uses the project's own model of the same
 ports, which overwrites (``models/fakeram_256x128.v``).
 
+The sequencer's SRAM requests reach the wrappers through a request stage in
+each half of the spine, about half-way between the centre and the end that
+holds the SRAM: the west request stage carries the chunk reads, the chain rows
+and the history copies, and the east request stage carries the ring reads.
+The write-back's ring writes start at the east end and do not pass it. The
+read data returns to the broadcast root through a return stage in the same
+place, one for the chunk SRAM and one for the rings.
+
 Networks
 ~~~~~~~~
 
-The broadcast network has a root register at the spine centre, four quarter
-banks (each under the middle of four tiles) and the tile input registers.
-``bc_data``, ``bc_op``, ``bc_valid``, ``sc_data`` and the tile reset take the
-same three stages to every tile.
+The broadcast network has a root register at the spine centre, two half
+banks (each under the channel between the two quarters that it feeds), four
+quarter banks (each under the middle of four tiles) and the tile input
+registers. ``bc_data``, ``bc_op``, ``bc_valid``, ``sc_data`` and the tile reset
+take the same four stages to every tile.
 
 The collection network has a register bank under each tile's pins, an OR
 merge per quarter, an OR merge at the spine centre and the east end. Only the
@@ -411,26 +420,29 @@ Drain latency is counted from the edge that samples ``drain_valid`` high with
    * - 2
      - broadcast root at the spine centre
    * - 3
-     - quarter bank
+     - half bank
    * - 4
-     - tile input register
+     - quarter bank
    * - 5
-     - tile ``col_data`` register, from the output buffer
+     - tile input register
    * - 6
-     - collection register under the tile
+     - tile ``col_data`` register, from the output buffer
    * - 7
-     - quarter merge
+     - collection register under the tile
    * - 8
-     - centre merge
+     - quarter merge
    * - 9
-     - result register at the east edge, ahead of the result FIFO
+     - centre merge
    * - 10
+     - result register at the east edge, ahead of the result FIFO
+   * - 11
      - ``m_res_data`` register at the east edge
 
-Ten cycles are used against the limit of 12, and every tile takes the same
-number of stages. The result register takes one of the three spare cycles for
-the hop from the centre merge to the east edge, which the routed top could not
-cover in one cycle together with the result FIFO's write selects.
+Eleven cycles are used against the limit of 12, and every tile takes the same
+number of stages. Two of the three spare cycles went to hops that the routed
+top could not cover in one cycle: the result register takes the hop from the
+centre merge to the east edge, and the half bank splits the hop from the root
+to the far quarter banks.
 
 Clocks, resets and modes
 ------------------------
@@ -578,6 +590,10 @@ as MY and R0 with its pins toward a shared channel. The die is 1,509 um by
 750 um. The stream input registers stand at the west end, while the weight
 FIFO and the activation buffer stand in the spine beside the sequencer, which
 reads and pops them in the same cycle, so only their push crosses the spine.
+The weight push passes a register stage half-way along that hop. The SRAM
+request and return stages of each half stand about half-way between the
+centre and that end, and the two half banks of the broadcast network under
+the channels between T3 and T4 and between T11 and T12.
 The top routes signals on M1 to M7 and carries its power mesh on M7 to M9
 over the tiles' M6 pins, with M5 straps over the SRAMs.
 

@@ -107,3 +107,15 @@ above under this draw's numbers and one new one:
      - After a reset those units only see cleared inputs during the two
        early edges, and their ports (``drain_ready``, ``m_res_valid``) need
        a result group and a drained beat first. Not proved equivalent.
+
+Spine stages
+------------
+
+The same command on the RTL of ``13670c3`` (request, return, half-bank and
+weight push stages, the result port without its clock gate) passes bench,
+coverage (99.8% of lines, 1,041 of 1,043, and 99.8% of branches, 472 of
+473) and mutants: all 27 of 30 and control 17 of 20, one more proved
+equivalent. The six survivors are those listed above, under the numbers 2,
+9, 14, 92, 93 and 104 of this draw. The two mutants drawn in the changed
+logic (the sequencer's chunk address select and the result port's load) are
+caught, by the ``drain`` and ``stalls`` runs.

@@ -39,7 +39,7 @@ module cae_tb;
   localparam int OP_CLEAR = 12;
 
   // Drain latency in stages, and its limit
-  localparam int DRAIN_LATENCY = 10;
+  localparam int DRAIN_LATENCY = 11;
   localparam int DRAIN_LIMIT = 12;
 
   // A ready that rises at the fourth edge after a release is sampled high at the fifth

@@ -59,6 +59,25 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
             collect.quarter_data [expr {128 * $quarter}] [expr {128 * $quarter + 127}] \
             collect.quarter_valid $quarter $quarter]
 }
+# Half banks and spine stages, half-way along each hop
+# Each half bank feeds the two quarter banks on its side, so it stands
+# between them. The west request, chunk return and weight push stages
+# stand half-way between the west end and the centre, the east request and
+# ring return stages half-way between the centre and the rings.
+for {set half 0} {$half < 2} {incr half} {
+    set centre [channel_centre [lindex $tiles [expr {8 * $half + 3}]] [lindex $tiles [expr {8 * $half + 4}]]]
+    fence half_$half [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
+        [list broadcast.half_data [expr {128 * $half}] [expr {128 * $half + 127}] \
+            broadcast.half_op [expr {60 * $half}] [expr {60 * $half + 59}] \
+            broadcast.half_sc [expr {64 * $half}] [expr {64 * $half + 63}] \
+            broadcast.half_valid $half $half broadcast.half_rst $half $half]
+}
+set centre [channel_centre [lindex $tiles 2] [lindex $tiles 3]]
+fence west_stages [expr {$centre - 30}] [expr {$spine_low + 10.8}] [expr {$centre + 30}] [expr {$spine_low + 27}] \
+    {west_request. 0 -1 chunk_return. 0 -1 weight_hop. 0 -1}
+set centre [channel_centre [lindex $tiles 11] [lindex $tiles 12]]
+fence east_stages [expr {$centre - 30}] [expr {$spine_low + 27.5}] [expr {$centre + 30}] [expr {$spine_low + 43}] \
+    {east_request. 0 -1 ring_return. 0 -1}
 set centre [channel_centre [lindex $tiles 7] [lindex $tiles 8]]
 fence centre [expr {$centre - 40}] [expr {$spine_low + 10.8}] [expr {$centre + 40}] [expr {$spine_low + 27}] \
     {broadcast.root_ 0 -1 collect.data 0 127 collect.valid -1 -1}
@@ -159,6 +178,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Put each clock gate into the fence of its registers
+# Left out of the fences, the gates settled beside their enable logic, up
+# to 690 um from the registers that they clock (the result FIFO's entry
+# gates). After the tree each gate stood beside its registers with its
+# enable logic left behind, and the enable paths missed by up to 2,362 ps.
+# Each gate therefore joins the fence that holds most of its registers, and
+# the walk below also starts from its enable pin, because moving the gate
+# alone after placement would leave its enable logic behind in the same way.
+set register_fence {}
+dict for {fence_name registers} $members {
+    foreach inst $registers {
+        dict set register_fence [$inst getName] $fence_name
+    }
+}
+set gate_fences {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set votes {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [dict exists $register_fence $name]} {
+            dict incr votes [dict get $register_fence $name]
+        }
+    }
+    if {![dict size $votes]} continue
+    set fence_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    dict lappend members $fence_name $inst
+    dict set gate_fences $inst $fence_name
+}
+puts "place: [dict size $gate_fences] clock gates join the fences of their registers"
+
 # Put the logic in front of each stage into its fence
 # Placed by wire length alone, a gate between sources at both ends of the
 # spine and a register at its centre settles anywhere along the way: the
@@ -166,7 +216,7 @@ foreach inst [$block getInsts] {
 # 1,400 um from the chunk register and 600 um from the root, and the path
 # missed by 1,319 ps after the tree. Each fence therefore also takes the
 # combinational gates that feed its registers' data pins, up to the next
-# register, port or macro, six levels deep. A gate that feeds two fences
+# register, port or macro, eight levels deep. A gate that feeds two fences
 # joins the fence of the register that drives it where that fence is among
 # those it feeds: an inverter of the chunk read data feeds both the history
 # write register beside it and the root, and left free it stood at the
@@ -176,6 +226,10 @@ foreach inst [$block getInsts] {
 # homed with its sequencer driver at the centre, sent the worst placed path
 # across the spine and back (-849 ps, -343 ps homed with the middle SRAM
 # pair).
+# The result FIFO's read multiplexer is seven levels deep, because the
+# output register holds its value through a multiplexer of its own. At six
+# levels its first level and its select buffers stood outside the east end
+# fence, up to 500 um west of it (-1,107 ps placed).
 set sequential_pattern {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIEHI|TIELO)}
 set fenced {}
 dict for {fence_name registers} $members {
@@ -188,13 +242,15 @@ set gate_by_name {}
 dict for {fence_name registers} $members {
     set frontier {}
     foreach inst $registers {
-        set iterm [$inst findITerm D]
-        if {$iterm ne "NULL"} {
-            lappend frontier $iterm
+        foreach pin {D ENA} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                lappend frontier $iterm
+            }
         }
     }
     set seen {}
-    for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+    for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
         set next {}
         foreach iterm $frontier {
             set net [$iterm getNet]
@@ -302,12 +358,112 @@ foreach region [$block getRegions] {
 }
 puts "place: fences lifted after global placement"
 
+# Centre of the loads of some nets, through buffers and inverters
+proc load_centre {nets} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    set seen {}
+    set names [lmap net $nets {$net getName}]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                    continue
+                }
+                set box [$load getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+        set nets $next
+    }
+    if {!$count} {
+        error "place: no loads on $names"
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Gates of a reset stage's test bypass
+proc test_bypass {stage} {
+    set gates {}
+    foreach iterm [[[$stage findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    return $gates
+}
+
+proc place_centred {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Set each clock gate among its registers, inside its fence
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [load_centre [list [[$inst findITerm GCLK] getNet]]] x y
+    if {[dict exists $gate_fences $inst]} {
+        lassign [lmap value [lrange [dict get $fences [dict get $gate_fences $inst]] 0 3] {expr {$value * $dbu}}] x0 y0 x1 y1
+        set x [expr {min(max($x, $x0), $x1)}]
+        set y [expr {min(max($y, $y0), $y1)}]
+    }
+    place_centred $inst $x $y
+}
+puts "place: clock gates set among their registers"
+
+# Set each unit reset stage among its loads
+# Global placement left the unit stages up to 490 um from the logic that
+# they reset: collect_reset.stage stood 490 um east of it (-337 ps placed)
+# and result_reset.stage 380 um west (-501 ps). Each stage and its test
+# bypass gates move to the centre of the bypass's loads. The hop from the
+# branch stage takes the distance instead, since it had 400 ps or more to
+# spare.
+set stages 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *_reset.stage $name] || [string match *_branch_reset.stage $name]} continue
+    set bypass [test_bypass $inst]
+    set bypass_nets {}
+    foreach gate $bypass {
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend bypass_nets [$iterm getNet]
+            }
+        }
+    }
+    lassign [load_centre $bypass_nets] x y
+    foreach cell [concat $inst $bypass] {
+        place_centred $cell $x $y
+    }
+    incr stages
+}
+if {!$stages} {
+    error "place: no unit reset stage"
+}
+puts "place: $stages unit reset stages set among their loads"
+
 # Set the reset branch stages half-way along the spine
 # Placed by wire length alone, a branch stage settles among the unit stages
 # that it feeds, and the hop from the synchronizer at the centre would again
 # cross the whole half of the spine. Each branch stage is therefore moved to
 # the middle of its part of the spine, in the lower spine below the fences,
-# and legalization puts it on the nearest free site.
+# and legalization puts it on the nearest free site. Its test bypass gate
+# goes with it: left where global placement put it, the centre branch's
+# gate stood 590 um east of the stage (-533 ps after the tree).
 set branch_y [expr {$spine_low + 6.0}]
 foreach {branch x} [list west_branch_reset.stage [expr {($west_x1 + $centre) / 2.0}] \
         centre_branch_reset.stage $centre east_branch_reset.stage [expr {($centre + $east_x0) / 2.0}]] {
@@ -315,8 +471,10 @@ foreach {branch x} [list west_branch_reset.stage [expr {($west_x1 + $centre) / 2
     if {$inst eq "NULL"} {
         error "place: no reset branch stage $branch"
     }
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $branch_y]
-    $inst setPlacementStatus PLACED
+    foreach cell [concat $inst [test_bypass $inst]] {
+        $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $branch_y]
+        $cell setPlacementStatus PLACED
+    }
     puts [format "place: %s at %.1f %.1f" $branch $x $branch_y]
 }
 

@@ -41,6 +41,12 @@ module cae_broadcast (
     reg [127:0] root_sc;
     reg         root_rst;
 
+    reg [1:0]   half_valid;
+    reg [119:0] half_op;
+    reg [255:0] half_data;
+    reg [127:0] half_sc;
+    reg [1:0]   half_rst;
+
     // Drains are never accepted while a write-back group is held, so the two never meet
     wire        collect = drain_valid | writeback_valid;
     wire [3:0]  collect_tile = drain_valid ? drain_tile : writeback_tile;
@@ -65,6 +71,26 @@ module cae_broadcast (
         root_rst <= rst;
     end
 
+    // Half banks, each between the two quarter banks that it feeds
+    // The root reached the far quarter banks 490 um away in one cycle and
+    // missed by 377 ps after routing, so a half bank splits that hop.
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : halves
+            always @(posedge clk) begin
+                if (rst) begin
+                    half_valid[half] <= 1'b0;
+                end else begin
+                    half_valid[half] <= root_valid;
+                end
+                half_op[60 * half +: 60] <= root_op;
+                half_data[128 * half +: 128] <= root_data;
+                half_sc[64 * half +: 64] <= root_sc[64 * half +: 64];
+                half_rst[half] <= root_rst;
+            end
+        end
+    endgenerate
+
     // Quarter banks, each under the middle of its four tiles
     genvar quarter;
     generate
@@ -73,12 +99,12 @@ module cae_broadcast (
                 if (rst) begin
                     quarter_valid[quarter] <= 1'b0;
                 end else begin
-                    quarter_valid[quarter] <= root_valid;
+                    quarter_valid[quarter] <= half_valid[quarter / 2];
                 end
-                quarter_op[60 * quarter +: 60] <= root_op;
-                quarter_data[128 * quarter +: 128] <= root_data;
-                quarter_sc[32 * quarter +: 32] <= root_sc[32 * quarter +: 32];
-                quarter_rst[quarter] <= root_rst;
+                quarter_op[60 * quarter +: 60] <= half_op[60 * (quarter / 2) +: 60];
+                quarter_data[128 * quarter +: 128] <= half_data[128 * (quarter / 2) +: 128];
+                quarter_sc[32 * quarter +: 32] <= half_sc[32 * quarter +: 32];
+                quarter_rst[quarter] <= half_rst[quarter / 2];
             end
         end
     endgenerate

@@ -16,15 +16,13 @@ module cae_result (
     reg         arrived_valid;
     reg [127:0] arrived_data;
 
-    wire output_clk;
-
     wire [127:0] head;
     wire         empty;
 
     // Load the output register when it is free or its beat leaves. The reset term of
-    // m_res_valid is left out, so m_res_ready reaches the output gate's enable through one
-    // gate. out_valid and the FIFO pointers are cleared in reset, so the extra loads in reset
-    // are never seen at the port.
+    // m_res_valid is left out, so m_res_ready reaches the loads through one gate. out_valid
+    // and the FIFO pointers are cleared in reset, so the extra loads in reset are never seen
+    // at the port.
     wire load = ~out_valid | m_res_ready;
 
     // Register the beat at the east edge
@@ -42,13 +40,13 @@ module cae_result (
     assign m_res_valid = out_valid & ~rst;
     assign beat_leave = m_res_valid & m_res_ready;
 
-    // Ten entries and the output register cover the eleven-cycle credit loop
+    // Eleven entries and the output register cover the twelve-cycle credit loop
     // Every beat is written, and a beat that goes straight to the output
     // register is popped in the same cycle, so the entries' clock gates never
     // wait for m_res_ready.
     cae_result_fifo #(
         .WIDTH(128),
-        .DEPTH(10),
+        .DEPTH(11),
         .INDEX_BITS(4)
     ) result_fifo (
         .clk(clk),
@@ -69,15 +67,13 @@ module cae_result (
         end
     end
 
-    cae_clock_gate gate (
-        .clk(clk),
-        .enable(load),
-        .scan_en(scan_en),
-        .gated_clk(output_clk)
-    );
-
-    always @(posedge output_clk) begin
-        m_res_data <= empty ? arrived_data : head;
+    // Hold the output beat with a multiplexer, not a clock gate
+    // m_res_ready arrives 380 ps into the cycle, and a gate's enable is due
+    // before the early clock of its branch, which it missed by 243 ps.
+    always @(posedge clk) begin
+        if (load) begin
+            m_res_data <= empty ? arrived_data : head;
+        end
     end
 
 endmodule

@@ -21,13 +21,13 @@ module cae_sequencer (
     input  wire         load_done,
 
     // Issue stage
-    output reg          issue_weight,
     output reg          issue_activation,
     output reg          chunk_read,
     output reg          ring_read,
     output reg          ring_value,
     output reg  [1:0]   ring_slot,
-    output reg  [7:0]   read_address,
+    output reg  [7:0]   chunk_address,
+    output reg  [7:0]   ring_address,
     output reg          snap_start,
     output reg          snap_drain,
     output reg          snap_value,
@@ -43,11 +43,15 @@ module cae_sequencer (
     output wire         sc_weight,
     output wire         sc_bias,
     output wire [7:0]   bias,
+
+    // Earlier delay stages, toward the west end and the weight input
     output wire         row_chunk,
     output wire         row_history,
     output wire         row_valid,
-    output wire         history_write,
     output wire [7:0]   row_address,
+    output wire         history_write,
+    output wire [7:0]   history_address,
+    output reg          weight_credit,
 
     // Activation stream and chunk load
     output reg          activation_start,
@@ -687,6 +691,7 @@ module cae_sequencer (
 
     // Issue stage
     reg        issue_valid;
+    reg        issue_weight;
     reg [59:0] issue_op;
     reg        issue_bc_weight;
     reg        issue_bc_sram;
@@ -726,7 +731,11 @@ module cae_sequencer (
         issue_row_address <= row_address_next;
         ring_value <= ring_value_next;
         ring_slot <= ring_slot_next;
-        read_address <= read_address_next;
+        // Load each memory's address for its own reads alone
+        // With one register for both, synthesis merged the west and east
+        // request stages into one flop, which cannot stand in both halves.
+        chunk_address <= chunk_read_next ? read_address_next : 8'd0;
+        ring_address <= ring_read_next ? read_address_next : 8'd0;
         snap_drain <= snap_drain_next;
         snap_value <= (operation == COMMAND_PROJ);
         snap_slot <= slot;
@@ -734,29 +743,71 @@ module cae_sequencer (
     end
 
     // Delay the operation to meet the SRAM data at the root
-    localparam CONTROL_BITS = 10;
-    localparam DATA_BITS = 76;
+    // A read passes the spine request stage, the wrapper's registers, the macro, the read
+    // register and the spine return stage before the root takes it.
+    localparam STAGES = 5;
+    localparam CONTROL_BITS = 6;
+    localparam DATA_BITS = 68;
 
-    reg [3 * CONTROL_BITS - 1:0] delay_control;
-    reg [3 * DATA_BITS - 1:0]    delay_data;
+    reg [STAGES * CONTROL_BITS - 1:0] delay_control;
+    reg [STAGES * DATA_BITS - 1:0]    delay_data;
 
     wire [CONTROL_BITS-1:0] issue_control = {issue_valid, issue_bc_weight, issue_bc_sram, issue_sc_chunk,
-                                             issue_sc_weight, issue_sc_bias, issue_row_chunk,
-                                             issue_row_history, issue_row_valid, issue_history_write};
-    wire [DATA_BITS-1:0]    issue_data = {issue_op, issue_bias, issue_row_address};
+                                             issue_sc_weight, issue_sc_bias};
+    wire [DATA_BITS-1:0]    issue_data = {issue_op, issue_bias};
 
     always @(posedge clk) begin
         if (rst) begin
-            delay_control <= {(3 * CONTROL_BITS){1'b0}};
+            delay_control <= {(STAGES * CONTROL_BITS){1'b0}};
         end else begin
-            delay_control <= {delay_control[2 * CONTROL_BITS - 1:0], issue_control};
+            delay_control <= {delay_control[(STAGES - 1) * CONTROL_BITS - 1:0], issue_control};
         end
-        delay_data <= {delay_data[2 * DATA_BITS - 1:0], issue_data};
+        delay_data <= {delay_data[(STAGES - 1) * DATA_BITS - 1:0], issue_data};
     end
 
-    assign {op_valid, bc_weight, bc_sram, sc_chunk, sc_weight, sc_bias,
-            row_chunk, row_history, row_valid, history_write} = delay_control[3 * CONTROL_BITS - 1 -: CONTROL_BITS];
-    assign {op, bias, row_address} = delay_data[3 * DATA_BITS - 1 -: DATA_BITS];
+    assign {op_valid, bc_weight, bc_sram, sc_chunk, sc_weight, sc_bias} = delay_control[STAGES * CONTROL_BITS - 1 -: CONTROL_BITS];
+    assign {op, bias} = delay_data[STAGES * DATA_BITS - 1 -: DATA_BITS];
+
+    // Delay the chain rows to meet the operation at T0
+    // A row passes the west request stage, the wrapper's registers, the macro and the read
+    // register, and the operation passes the root, a half bank, a quarter bank and the tile
+    // input register.
+    localparam ROW_STAGES = 5;
+
+    // Delay the history copy to meet its chunk word at the west end
+    localparam HISTORY_STAGES = 3;
+
+    reg [3 * ROW_STAGES - 1:0] row_delay;
+    reg [8 * ROW_STAGES - 1:0] row_address_delay;
+    reg [HISTORY_STAGES - 1:0] history_delay;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            row_delay <= {(3 * ROW_STAGES){1'b0}};
+            history_delay <= {HISTORY_STAGES{1'b0}};
+        end else begin
+            row_delay <= {row_delay[3 * ROW_STAGES - 4:0], issue_row_chunk, issue_row_history, issue_row_valid};
+            history_delay <= {history_delay[HISTORY_STAGES - 2:0], issue_history_write};
+        end
+        row_address_delay <= {row_address_delay[8 * ROW_STAGES - 9:0], issue_row_address};
+    end
+
+    assign {row_chunk, row_history, row_valid} = row_delay[3 * ROW_STAGES - 1 -: 3];
+    assign row_address = row_address_delay[8 * ROW_STAGES - 1 -: 8];
+    assign history_write = history_delay[HISTORY_STAGES - 1];
+    assign history_address = row_address_delay[8 * HISTORY_STAGES - 1 -: 8];
+
+    // Return a weight credit one cycle after the issue
+    // The beat that takes the credit reaches the FIFO no earlier than the
+    // root takes the reserved beat, so the FIFO never holds more beats than
+    // there are credits.
+    always @(posedge clk) begin
+        if (rst) begin
+            weight_credit <= 1'b0;
+        end else begin
+            weight_credit <= issue_weight;
+        end
+    end
 
     // Status
     assign active = (state != STATE_IDLE);

@@ -304,13 +304,13 @@ module cae_top (
     wire         group_released;
     wire         writeback_idle;
     wire         load_done;
-    wire         issue_weight;
     wire         issue_activation;
     wire         chunk_read;
     wire         ring_read;
     wire         ring_value;
     wire [1:0]   ring_slot;
-    wire [7:0]   read_address;
+    wire [7:0]   chunk_address;
+    wire [7:0]   ring_address;
     wire         snap_start;
     wire         snap_drain;
     wire         snap_value;
@@ -327,8 +327,10 @@ module cae_top (
     wire         row_chunk;
     wire         row_history;
     wire         row_valid;
-    wire         history_write;
     wire [7:0]   row_address;
+    wire         history_write;
+    wire [7:0]   history_address;
+    wire         weight_credit;
     wire         activation_start;
     wire [8:0]   activation_count;
     wire         activation_direct;
@@ -348,13 +350,13 @@ module cae_top (
         .group_released(group_released),
         .writeback_idle(writeback_idle),
         .load_done(load_done),
-        .issue_weight(issue_weight),
         .issue_activation(issue_activation),
         .chunk_read(chunk_read),
         .ring_read(ring_read),
         .ring_value(ring_value),
         .ring_slot(ring_slot),
-        .read_address(read_address),
+        .chunk_address(chunk_address),
+        .ring_address(ring_address),
         .snap_start(snap_start),
         .snap_drain(snap_drain),
         .snap_value(snap_value),
@@ -371,8 +373,10 @@ module cae_top (
         .row_chunk(row_chunk),
         .row_history(row_history),
         .row_valid(row_valid),
-        .history_write(history_write),
         .row_address(row_address),
+        .history_write(history_write),
+        .history_address(history_address),
+        .weight_credit(weight_credit),
         .activation_start(activation_start),
         .activation_count(activation_count),
         .activation_direct(activation_direct),
@@ -392,7 +396,7 @@ module cae_top (
     wire [127:0] weight_head;
 
     cae_stream_in #(
-        .CREDITS(5),
+        .CREDITS(7),
         .LIMITED(0)
     ) weight_input (
         .clk(clk),
@@ -400,7 +404,7 @@ module cae_top (
         .s_data(s_wgt_data),
         .s_valid(s_wgt_valid),
         .s_ready(s_wgt_ready),
-        .credit_return(issue_weight),
+        .credit_return(weight_credit),
         .start(1'b0),
         .start_count(9'd0),
         .start_direct(1'b0),
@@ -409,24 +413,36 @@ module cae_top (
         .direct()
     );
 
-    // Five entries cover the loop from a reservation at issue to the next beat's arrival
+    // Push stage, half-way between the west end and the FIFO
+    wire [127:0] weight_push_data;
+    wire         weight_push;
+
+    cae_hop #(
+        .WIDTH(129)
+    ) weight_hop (
+        .clk(clk),
+        .data_in({weight_valid, weight_data}),
+        .data({weight_push, weight_push_data})
+    );
+
+    // Seven entries cover the loop from a reservation at issue to the next beat's arrival
     cae_fifo #(
         .WIDTH(128),
-        .DEPTH(5),
+        .DEPTH(7),
         .INDEX_BITS(3)
     ) weight_fifo (
         .clk(clk),
         .rst(weight_fifo_rst),
         .scan_en(scan_en),
-        .push(weight_valid),
-        .push_data(weight_data),
+        .push(weight_push),
+        .push_data(weight_push_data),
         .pop(bc_weight | sc_weight),
         .head(weight_head),
         .empty(),
         .count()
     );
 
-    assign weight_arrive = weight_valid;
+    assign weight_arrive = weight_push;
 
     // Activation stream, activation buffer and chunk load
     wire [127:0] activation_data;
@@ -487,8 +503,28 @@ module cae_top (
         .done(load_done)
     );
 
+    // West request stage, half-way between the sequencer and the west end
+    wire       west_chunk_read;
+    wire [7:0] west_chunk_address;
+    wire       west_row_chunk;
+    wire       west_row_history;
+    wire       west_row_valid;
+    wire [7:0] west_row_address;
+    wire       west_history_write;
+    wire [7:0] west_history_address;
+
+    cae_hop #(
+        .WIDTH(29)
+    ) west_request (
+        .clk(clk),
+        .data_in({chunk_read, chunk_address, row_chunk, row_history, row_valid, row_address,
+                  history_write, history_address}),
+        .data({west_chunk_read, west_chunk_address, west_row_chunk, west_row_history, west_row_valid,
+               west_row_address, west_history_write, west_history_address})
+    );
+
     // West memories and the chain feed
-    wire [127:0] chunk_data;
+    wire [127:0] operand_data;
     wire [127:0] chain_feed_data;
     wire         chain_feed_valid;
 
@@ -498,14 +534,15 @@ module cae_top (
         .load_write(load_write),
         .load_address(load_address),
         .load_data(load_data),
-        .chunk_read(chunk_read),
-        .read_address(read_address),
-        .row_chunk(row_chunk),
-        .row_history(row_history),
-        .row_valid(row_valid),
-        .history_write(history_write),
-        .row_address(row_address),
-        .chunk_data(chunk_data),
+        .chunk_read(west_chunk_read),
+        .read_address(west_chunk_address),
+        .row_chunk(west_row_chunk),
+        .row_history(west_row_history),
+        .row_valid(west_row_valid),
+        .row_address(west_row_address),
+        .history_write(west_history_write),
+        .history_address(west_history_address),
+        .operand_data(operand_data),
         .chain_data(chain_feed_data),
         .chain_valid(chain_feed_valid)
     );
@@ -537,6 +574,20 @@ module cae_top (
         .idle(writeback_idle)
     );
 
+    // East request stage, half-way between the sequencer and the rings
+    wire       east_ring_read;
+    wire       east_ring_value;
+    wire [1:0] east_ring_slot;
+    wire [7:0] east_ring_address;
+
+    cae_hop #(
+        .WIDTH(12)
+    ) east_request (
+        .clk(clk),
+        .data_in({ring_read, ring_value, ring_slot, ring_address}),
+        .data({east_ring_read, east_ring_value, east_ring_slot, east_ring_address})
+    );
+
     // East rings
     wire [127:0] collected_data;
     wire         collected_valid;
@@ -545,11 +596,11 @@ module cae_top (
     cae_rings rings (
         .clk(clk),
         .rst(rings_rst),
-        .enable(ring_read | ring_write),
+        .enable(east_ring_read | ring_write),
         .write(ring_write),
-        .value(ring_write ? ring_write_value : ring_value),
-        .slot(ring_write ? ring_write_slot : ring_slot),
-        .address(ring_write ? ring_write_address : read_address),
+        .value(ring_write ? ring_write_value : east_ring_value),
+        .slot(ring_write ? ring_write_slot : east_ring_slot),
+        .address(ring_write ? ring_write_address : east_ring_address),
         .write_data(collected_data),
         .read_data(ring_data)
     );
@@ -560,7 +611,7 @@ module cae_top (
     wire       beat_leave;
 
     cae_drain #(
-        .CREDITS(11)
+        .CREDITS(12)
     ) drain (
         .clk(clk),
         .rst(drain_rst),
@@ -587,6 +638,26 @@ module cae_top (
         .beat_leave(beat_leave)
     );
 
+    // Return stages, half-way between each end and the root
+    wire [127:0] chunk_return_data;
+    wire [127:0] ring_return_data;
+
+    cae_hop #(
+        .WIDTH(128)
+    ) chunk_return (
+        .clk(clk),
+        .data_in(operand_data),
+        .data(chunk_return_data)
+    );
+
+    cae_hop #(
+        .WIDTH(128)
+    ) ring_return (
+        .clk(clk),
+        .data_in(ring_data),
+        .data(ring_return_data)
+    );
+
     // Broadcast network
     wire [3:0]   quarter_valid;
     wire [239:0] quarter_op;
@@ -606,8 +677,8 @@ module cae_top (
         .sc_bias(sc_bias),
         .bias(bias),
         .weight_data(weight_head),
-        .chunk_data(chunk_data),
-        .ring_data(ring_data),
+        .chunk_data(chunk_return_data),
+        .ring_data(ring_return_data),
         .drain_valid(request_valid),
         .drain_tile(request_tile),
         .writeback_valid(writeback_col),

@@ -19,15 +19,15 @@ module cae_writeback (
 );
 
     // A slot's age counts the cycles since its snapshot was issued. The tile writes the output
-    // buffer at age 31, and drains and write-back collects are let in two cycles later than
+    // buffer at age 34, and drains and write-back collects are let in two cycles later than
     // that allows. Snapshots are at least 24 cycles apart, so three slots are enough.
     // The collect request is decoded one age early and registered, so it leaves for the
-    // broadcast root at age 31 straight from a register.
-    localparam READY_AGE = 6'd27;
-    localparam COLLECT_AGE = 6'd31;
+    // broadcast root at age 33 straight from a register.
+    localparam READY_AGE = 6'd29;
+    localparam COLLECT_AGE = 6'd33;
     localparam COLLECT_DECODE_AGE = COLLECT_AGE - 6'd1;
-    localparam WRITE_AGE = 6'd37;
-    localparam LAST_AGE = 6'd52;
+    localparam WRITE_AGE = 6'd40;
+    localparam LAST_AGE = 6'd55;
 
     reg [2:0]  active;
     reg [2:0]  drain;
