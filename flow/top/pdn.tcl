@@ -33,17 +33,22 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# The halo keeps the rows' M5 and M6 straps 2.16 um from every tile edge.
-# With none, straps in the channels and under the south edge stood beside
-# pins near the tiles' corners, which the router then could not reach
-# (DRT-0073 on bc_data[0] of seven tiles and on chain_in_data[0] of T0).
-define_pdn_grid -name tiles -macro -cells cae_tile -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+# The halo keeps the rows' M5 and M6 straps clear of the tile edges. With
+# none, straps in the channels and under the south edge stood beside pins
+# near the tiles' corners, which the router then could not reach (DRT-0073
+# on bc_data[0] of seven tiles and on chain_in_data[0] of T0). It is one row
+# short of the rows' own keep-out of 2.16 um, because at 2.16 um the straps
+# stopped exactly on the top rail of the spine's last row, which got no vias
+# and dropped 102 mV on VSS (14.5%) along the whole spine.
+set grid_halo [expr {2.16 - $row_height}]
+define_pdn_grid -name tiles -macro -cells cae_tile -voltage_domains CORE \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
 # The supply pins are M4 bars across the SRAM, reached by M5 straps over it.
 define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE \
-    -halo {2.16 2.16 2.16 2.16}
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
