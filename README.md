@@ -20,7 +20,9 @@ of `aaac6c4` (the run before it failed only the record check, on the drain
 latency recorded before the RTL of `a8ce244`, 9 cycles against 10). The RTL passes its testbench, coverage and
 mutant checks at both levels.
 
-The top of the current RTL (`d3a377c`) has a final GDS from `make top` with
+The main line's RTL adds the spine stages (`b76fc45`), whose top is placed
+and clocked but not yet routed (`runs/top_spine_stages.rst`). The top of
+the RTL before them (`d3a377c`) has a final GDS from `make top` with
 the ECO pass of `72dda6f` (`runs/top_eco_pass.rst`): routed once, its clock
 branches rebalanced and slew, capacitance and hold repaired on the extracted
 parasitics, routed again and finished from `5_4_route`. Its full sign-off run
@@ -44,7 +46,7 @@ RTL and flow that made it.
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -485.0 ps (832 endpoints, TNS -95.1 ns), worst a ring SRAM read register to the broadcast root; -440.1 ps routed once without the ECO (9a0e0a5) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_single_pass.rst |
 | Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -46.7 ps at SS (25 endpoints), -39.7 ps at FF (169 endpoints), against -194.3 ps at FF (2,282 endpoints) routed once | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
-| First drain beat at the east port | 12 cycles | 10 for every tile (RTL a8ce244; 9 at 000fcd2) | bench run `drain` |
+| First drain beat at the east port | 12 cycles | 11 for every tile with the spine stages (b76fc45); 10 on a8ce244 to d3a377c, 9 at 000fcd2 | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
 | Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,174 at synthesis, 51,792 placed, 62,829 after the tree, 70,902 after the ECO and at sign-off | runs/top_single_pass.rst, runs/top_eco_pass.rst |
@@ -54,12 +56,14 @@ RTL and flow that made it.
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c after the ECO pass: VDD 3.46%, VSS not ended when this was written (14.5% routed once) | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 | Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5); top of d3a377c after the ECO pass: fails on slack, electrical, clock slew (one pin), IR drop, routing, DRC and LVS | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 
-Drain latency measured by the testbench on the RTL of `a8ce244`, from the
-accepting edge to the beat on `m_res_data` (`scripts/drain_table.sh`):
+Drain latency measured by the testbench (`scripts/drain_table.sh` at `22b4d5b`; CI's bench run `drain` of
+`signoff run --only lock,design,bench` at `73ed031` gives the same), from the
+accepting edge to the beat on `m_res_data`; on the RTL of `a8ce244` to
+`d3a377c` every tile gave 10 cycles:
 
 | Tile | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Cycles | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 |
+| Cycles | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 | 11 |
 
 Worst slack of the register file's ports in the final tile rebuilt at
 `1dad18f` (`scripts/regfile_slack.tcl` on its final database and
@@ -130,7 +134,7 @@ run of the tile and the first routed top used (the tile's RTL is unchanged
 since `1399c7f`). From here on an RTL
 change needs a reason from a report, a review finding or a failing test, named
 in its commit. Coverage runs in CI at both levels. Since freeze the top's RTL
-has changed seven times, each for paths of the routed top: the result
+has changed eight times, each for paths of the routed top: the result
 register at the east edge and the tile scan inputs gated in the RTL
 (`5084b3f`), the command push registered beside the queue (`56d4010`) and
 every result beat written into the FIFO (`a8ce244`), with their reasons in
@@ -139,7 +143,10 @@ the east end (`81d6339`), a branch level in the core reset's distribution
 (`451a2ca`), a one-hot write pointer in the result FIFO (`c9be83d`) and the
 weight FIFO's and activation buffer's resets from the centre branch
 (`788b5e9`), each for a path of the routed top named in
-`runs/top_hops.rst`. Measured at freeze:
+`runs/top_hops.rst`; and the spine stages on the five longest hops
+(`b76fc45`, drain latency 11 cycles), for the hops that the top after the
+ECO pass still misses by up to 485 ps (`runs/top_eco_pass.rst`,
+`runs/top_spine_stages.rst`). Measured at freeze:
 
 | Level | Die | Cell area | Utilization |
 |---|---|---|---|
