@@ -1,5 +1,5 @@
 name,figure,value
-cae_tile,bench_drain_cycles,10
+cae_tile,bench_drain_cycles,11
 cae_tile,bench_drain_spread_cycles,0
 cae_tile,bench_projection_cycles,4096
 cae_tile,cell_area_um2,5433.31
