@@ -14,7 +14,7 @@ cae_tile,setup_slack_ns,0.023884
 cae_tile,synth_cells,37985
 cae_tile,timed_endpoints,29571
 cae_tile,wire_length_um,200116
-cae_top,bench_drain_cycles,10
+cae_top,bench_drain_cycles,11
 cae_top,bench_drain_spread_cycles,0
 cae_top,bench_projection_cycles,4096
 cae_top,cell_area_um2,12566.7

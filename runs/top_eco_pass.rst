@@ -178,11 +178,14 @@ from ``5_4_route``, in one run of all groups with fourteen workers (the DRC deck
      - 8 (M4.S.2, M6.S.2, V4.S.1-2-3, V5.S.1-2-3)
    * - static drop
      - VDD 3.46%, VSS 14.5%
-     - VDD 3.46% (24.2 mV beside the east SRAMs); VSS had not ended when
-       this record was written
+     - VDD 3.46% (24.2 mV beside the east SRAMs), VSS 13.2% (92.6 mV at
+       y = 64 um)
 
-The routing check and the VSS drop were still running when this record
-was committed, so the run's ``record`` rows are not in it.
+The whole run took 2 hours 9 minutes, most of it in the routing check
+(7,712 s) and the static drop (6,651 s). It wrote the top's row of
+``runs/signoff.csv``. Its ``levels`` check failed only because the spine
+stages were merged into the working tree while it ran: the tile's bench
+runs through the top's RTL, so the tile's last report no longer matched.
 
 The VSS drop of the single pass lies along y = 64 um over the whole
 spine: the top rail of the spine's last row under the tiles. The rows are

@@ -30,7 +30,7 @@ parasitics, routed again and finished from `5_4_route`. Its full sign-off run
 setup -485.0 ps at SS (832 endpoints, TNS -95.1 ns), hold -46.7 ps at SS and
 -39.7 ps at FF, 1,358 pins over the slew limit, one clock pin at 60.6 ps of
 slew against 60 ps, the router's 153 violations (23 shorts at LVS, 8 DRC
-markers beyond a stock block's), and the static drop (VDD 3.46%, 24.2 mV beside the east SRAMs; the VSS analysis had not ended when this was written). Equivalence,
+markers beyond a stock block's), and the static drop (VDD 3.46%, 24.2 mV beside the east SRAMs, and VSS 13.2%). Equivalence,
 the RTL match, gate simulation, bench, coverage, mutants, structure,
 crossings, placement, macros, grid, power, corners, parasitics, constraints,
 exceptions and the port skew pass.
@@ -53,7 +53,7 @@ RTL and flow that made it.
 | SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`), 4.8% in the flow's report after the ECO of d3a377c | runs/tile_place_route.rst, runs/top_place.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
-| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c after the ECO pass: VDD 3.46%, VSS not ended when this was written (14.5% routed once) | runs/tile_place_route.rst, runs/top_eco_pass.rst |
+| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c after the ECO pass: VDD 3.46%, VSS 13.2% | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 | Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5); top of d3a377c after the ECO pass: fails on slack, electrical, clock slew (one pin), IR drop, routing, DRC and LVS | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 
 Drain latency measured by the testbench (`scripts/drain_table.sh` at `22b4d5b`; CI's bench run `drain` of
