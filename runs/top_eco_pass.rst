@@ -186,6 +186,7 @@ The whole run took 2 hours 9 minutes, most of it in the routing check
 ``runs/signoff.csv``. Its ``levels`` check failed only because the spine
 stages were merged into the working tree while it ran: the tile's bench
 runs through the top's RTL, so the tile's last report no longer matched.
+A full run of the tile at ``79ab5b2`` then gave SIGNOFF PASS (27 passed).
 
 The VSS drop of the single pass lies along y = 64 um over the whole
 spine: the top rail of the spine's last row under the tiles. The rows are

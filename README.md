@@ -54,7 +54,7 @@ RTL and flow that made it.
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
 | Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c after the ECO pass: VDD 3.46%, VSS 13.2% | runs/tile_place_route.rst, runs/top_eco_pass.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5); top of d3a377c after the ECO pass: fails on slack, electrical, clock slew (one pin), IR drop, routing, DRC and LVS | runs/tile_place_route.rst, runs/top_eco_pass.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5; full run again at 79ab5b2 on the spine-stage RTL, through which its bench runs); top of d3a377c after the ECO pass: fails on slack, electrical, clock slew (one pin), IR drop, routing, DRC and LVS | runs/tile_place_route.rst, runs/top_eco_pass.rst |
 
 Drain latency measured by the testbench (`scripts/drain_table.sh` at `22b4d5b`; CI's bench run `drain` of
 `signoff run --only lock,design,bench` at `73ed031` gives the same), from the
