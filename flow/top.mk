@@ -39,7 +39,11 @@ define top_run
 endef
 
 # Routing passes
-# The top is routed once with the router bounded at iteration 3 (5_route).
+# The top is routed once with the router bounded at iteration
+# TOP_ROUTE1_END_ITER (5_route), 0 by default: that pass only gives the repair
+# ECO its extracted parasitics, and the ECO takes up every wire. On the top
+# of 2003859 iteration 0 took 24 of the pass's 72 minutes and left 25,579
+# violations, iterations 1 to 3 took 48 minutes more (runs/top_spine_route.rst).
 # The repair ECO then rebalances the clock branches, repairs slew,
 # capacitance and hold on the extracted parasitics (5_2_eco), and the
 # repaired top is routed again (5_3, 5_4) and finished from 5_4_route.
@@ -50,6 +54,8 @@ endef
 # there. TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
+TOP_ROUTE1_END_ITER ?= 0
+TOP_ROUTE2_END_ITER ?= 3
 ifeq ($(TOP_ECO_PASS),1)
 ifeq ($(TOP_TRIM),1)
 TOP_ROUTED := 5_5_trim
@@ -73,11 +79,13 @@ TOP_INPUTS_global_place := $(TOP_DIR)/2_2_pdn.odb flow/top/place_global.tcl \
 TOP_INPUTS_place := $(TOP_DIR)/3_1_global_place.odb flow/top/place_detail.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_cts := $(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_TILE_LIB_SS) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/route_bounds flow/top/route_detail.tcl \
+	$(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_eco := $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/eco.tcl flow/top/clock_trunk.tcl \
 	flow/top/clock_balance.tcl $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_reroute := $(TOP_DIR)/5_2_eco.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb flow/top/route_detail.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_bounds flow/top/route_detail.tcl \
+	$(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_trim := $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/5_4_route.spef flow/top/trim.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
@@ -93,6 +101,12 @@ $(TOP_DIR)/hash/settings: FORCE
 	@echo "TOP_ECO_PASS=$(TOP_ECO_PASS) TOP_TRIM=$(TOP_TRIM)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The router's bound in each pass, which the routing stages hash
+$(TOP_DIR)/hash/route_bounds: FORCE
+	@mkdir -p $(@D)
+	@echo "TOP_ROUTE1_END_ITER=$(TOP_ROUTE1_END_ITER) TOP_ROUTE2_END_ITER=$(TOP_ROUTE2_END_ITER)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(TOP_DIR)/hash/%: $(TOP_DIR)/hash/tools FORCE
 	@mkdir -p $(@D)
 	@sha1sum $(TOP_DIR)/hash/tools $(TOP_INPUTS_$*) > $@.new
@@ -106,10 +120,10 @@ $(TOP_DIR)/hash/global_place: $(TOP_DIR)/2_2_pdn.odb
 $(TOP_DIR)/hash/place: $(TOP_DIR)/3_1_global_place.odb
 $(TOP_DIR)/hash/cts: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/hash/global_route: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb
+$(TOP_DIR)/hash/route: $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/route_bounds
 $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/global_reroute: $(TOP_DIR)/5_2_eco.odb
-$(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb
+$(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_bounds
 $(TOP_DIR)/hash/trim: $(TOP_DIR)/5_4_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/finish: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS)
 
@@ -140,7 +154,7 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/hash/global_route
 	$(call top_run,5_1_global_route,$(call top_openroad,route_global))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/hash/route
-	$(call top_run,5_route,ROUTE_END_ITER=3 $(call top_openroad,route_detail))
+	$(call top_run,5_route,ROUTE_END_ITER=$(TOP_ROUTE1_END_ITER) $(call top_openroad,route_detail))
 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/hash/eco
 	$(call top_run,5_2_eco,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
@@ -151,7 +165,7 @@ $(TOP_DIR)/5_3_global_route.odb: $(TOP_DIR)/hash/global_reroute
 	$(call top_run,5_3_global_route,ROUTE_FROM=5_2_eco ROUTE_TO=5_3_global_route $(call top_openroad,route_global))
 
 $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/hash/reroute
-	$(call top_run,5_4_route,ROUTE_FROM=5_3_global_route ROUTE_TO=5_4_route ROUTE_END_ITER=3 \
+	$(call top_run,5_4_route,ROUTE_FROM=5_3_global_route ROUTE_TO=5_4_route ROUTE_END_ITER=$(TOP_ROUTE2_END_ITER) \
 		$(call top_openroad,route_detail))
 
 # Trim ECO on the second pass: flavour swaps, no routing

@@ -10,8 +10,9 @@ set ::clock_tree_built 1
 open_top_stage $from_stage {SS FF}
 
 # Detailed routing is most of the run and nothing else runs beside it, so
-# it takes twelve threads.
-set_thread_count 12
+# it takes fourteen of the fifteen cores (iteration 0 of the first pass ran
+# at about 10.5 cores' worth with twelve threads).
+set_thread_count 14
 
 # Route
 # The router stops after iteration ROUTE_END_ITER (from the make file), 3 in
