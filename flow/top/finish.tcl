@@ -9,6 +9,21 @@ if {![info exists ::env(FINISH_FROM)]} {
 }
 open_top_stage $::env(FINISH_FROM) {SS FF}
 
+# Every signal net with two pins or more must have a wire
+# The trim stage of 6fbe29d left 1,538 nets without one, and extraction and
+# sign-off's timing took them as wires of no length.
+set unwired {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+    }
+}
+if {[llength $unwired]} {
+    error "finish: [llength $unwired] signal nets have no wire in $::env(FINISH_FROM), such as [lrange $unwired 0 4]"
+}
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

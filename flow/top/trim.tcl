@@ -58,7 +58,60 @@ if {$count != [dict size $routed] || [llength [$block getNets]] != $nets_before}
     error "trim: $count cells and [llength [$block getNets]] nets after the swaps, against [dict size $routed] and $nets_before"
 }
 puts "trim: $swapped cells changed flavour, no cell added, moved or resized"
-save_stage 5_5_trim
+
+# Apply the swaps to the routed database as read
+# With the incremental global router open, each swap marks the cell's nets
+# dirty and the router takes up their wires: the trim of the top of 2003859
+# swapped 811 cells and left 1,538 nets without a wire, which its finish
+# stage and sign-off then timed with no wire at all. The swaps are therefore
+# made again by odb alone on a second copy of the routed database, which has
+# no router attached, and every net must keep its wire.
+set swaps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $routed $name] 2]} {
+        lappend swaps $name $master
+    }
+}
+set routed_db [odb::dbDatabase_create]
+if {[odb::read_db $routed_db $build_dir/5_4_route.odb] eq "NULL"} {
+    error "trim: cannot read $build_dir/5_4_route.odb"
+}
+set routed_block [[$routed_db getChip] getBlock]
+proc wired_nets {block} {
+    set wired {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            lappend wired [$net getName]
+        }
+    }
+    return [lsort $wired]
+}
+set wired_before [wired_nets $routed_block]
+foreach {name master} $swaps {
+    set inst [$routed_block findInst $name]
+    set new_master [$routed_db findMaster $master]
+    if {$inst eq "NULL" || $new_master eq "NULL" || ![$inst swapMaster $new_master]} {
+        error "trim: cannot swap $name to $master in the routed database"
+    }
+}
+set wired_after [wired_nets $routed_block]
+if {$wired_after ne $wired_before} {
+    error "trim: [expr {[llength $wired_before] - [llength $wired_after]}] nets lost their wires in the swaps"
+}
+foreach {name master} $swaps {
+    set inst [$routed_block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "trim: [$inst getName] [$mterm getName] has no supply after the swaps"
+        }
+    }
+}
+puts "trim: [expr {[llength $swaps] / 2}] swaps made on the routed database, [llength $wired_after] nets keep their wires"
+odb::write_db $routed_db $build_dir/5_5_trim.odb
+puts "save: $build_dir/5_5_trim.odb"
 
 # Time on the second pass's parasitics, which the swaps leave unchanged
 foreach corner {SS FF} {
