@@ -66,7 +66,9 @@ Stages
      - -74.5
 
 The figures above are the flow's own reports at SS (hold at SS and FF). The last
-row is the finish stage's extraction of the filled layout. The trim stage
+row is the finish stage's extraction of the filled layout, which is not a
+measure of the routed top: the trim stage had left 1,538 nets without a
+wire (see the correction below). The trim stage
 timed the swaps on the second pass's parasitics, which read 170 ps worse on
 the worst path, and its SLVT share is 6.7%.
 
@@ -138,8 +140,28 @@ nets across x = 580 um against 2,203. The spine-path RTL changes of
 ``runs/top_spine_paths.rst`` and the power mesh of ``runs/top_ir_grid.rst``
 come with it.
 
+Correction: nets without wires after the trim
+----------------------------------------------
+
+The trim stage of ``6fbe29d`` made its swaps with the incremental global
+router open, and the router took up the wires of every net on a swapped
+cell. Its ``5_5_trim.odb`` and the final layout have 1,538 signal nets
+without a wire (``5_4_route.odb`` has none), so the finish stage's
+extraction and sign-off timed those nets as wires of no length and their
+neighbours with less coupling. On the second pass's full parasitics the
+trimmed top reads -807.7 ps (TNS -32.2 ns) and hold -83.1 ps, the row
+"after the trim" above; the row "final, extracted again" and the sign-off
+figures below are not figures of a routed top. From ``aa9a101`` the trim
+stage repeats its swaps by odb alone on a copy of the routed database and
+fails if a net loses its wire (811 swaps, 82,569 nets kept on this top),
+and the finish stage fails on an unwired net (it stops with 1,538 on the
+old ``5_5_trim.odb``).
+
 Sign-off on this top
 --------------------
+
+The layout under these figures lacks the wires of 1,538 nets (see the
+correction above); they stand as a record of the run, not of the top.
 
 ``signoff run signoff/cae_top.toml --only slack,electrical,clocks`` (own
 ``--out``, ten workers, 80 minutes) on this GDS::

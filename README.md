@@ -22,12 +22,13 @@ mutant checks at both levels.
 
 The top of the RTL at `2003859` (spine stages of `b76fc45`) has a final
 GDS from `make top` with the ECO and trim stages of `6fbe29d`
-(`runs/top_spine_route.rst`). Its flow report after the finish stage's
-extraction reads setup -667.1 ps at SS (TNS -5.0 ns) and hold -74.5 ps, and
-its router left 282 violations. Sign-off run for slack, electrical and
-clocks alone gives setup -667.1 ps at SS (45 endpoints, TNS -4.3 ns), hold
--79.4 ps at SS and -73.4 ps at FF, 821 slew pins and two clock pins at
-65.7 ps of slew; the rest of sign-off was not run on it. Global routing resolved a congestion column
+(`runs/top_spine_route.rst`). Its trim stage left 1,538 nets without a
+wire (fixed in `aa9a101`), so the finish stage's extraction and the sign-off
+run on it (slack, electrical and clocks: setup -667.1 ps) timed a layout
+with those wires missing and are no figures of the routed top. On the
+second routing pass's extraction, after the trim's swaps, the flow reads
+setup -807.7 ps at SS (TNS -32.2 ns) and hold -83.1 ps, and the router
+left 282 violations. Global routing resolved a congestion column
 at the west edge of the sequencer's fence with long detours, which cost the
 spine paths up to 900 ps of wire delay. The main line since `ce27d4d` holds
 the fixes, none of them routed yet: the fence change for that column
@@ -53,8 +54,8 @@ RTL and flow that made it.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -485.0 ps (832 endpoints, TNS -95.1 ns), worst a ring SRAM read register to the broadcast root; -440.1 ps routed once without the ECO (9a0e0a5); spine-stage top of 2003859 (flow 6fbe29d): -667.1 ps at sign-off (--only slack; 45 endpoints, TNS -4.3 ns) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_single_pass.rst, runs/top_spine_route.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -46.7 ps at SS (25 endpoints), -39.7 ps at FF (169 endpoints), against -194.3 ps at FF (2,282 endpoints) routed once; spine-stage top of 2003859: -79.4 ps at SS and -73.4 ps at FF at sign-off (--only slack) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_spine_route.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -485.0 ps (832 endpoints, TNS -95.1 ns), worst a ring SRAM read register to the broadcast root; -440.1 ps routed once without the ECO (9a0e0a5); spine-stage top of 2003859 (flow 6fbe29d): -807.7 ps in the flow after the trim, on the second pass's extraction (its sign-off figure, -667.1 ps, read a layout with 1,538 nets unwired by the trim) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_single_pass.rst, runs/top_spine_route.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -46.7 ps at SS (25 endpoints), -39.7 ps at FF (169 endpoints), against -194.3 ps at FF (2,282 endpoints) routed once; spine-stage top of 2003859: -83.1 ps in the flow after the trim (sign-off's -79.4 ps at SS and -73.4 ps at FF read a layout with 1,538 nets unwired) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_spine_route.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile with the spine stages (b76fc45); 10 on a8ce244 to d3a377c, 9 at 000fcd2 | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
@@ -111,7 +112,7 @@ constraint check, and the port skew.
 Open, each listed in `signoff/pending`:
 
 - the top's setup and hold. The spine-stage top (`runs/top_spine_route.rst`)
-  reads -667.1 ps and hold -74.5 ps in the flow, worst from the collection
+  reads -807.7 ps and hold -83.1 ps in the flow after the trim, worst from the collection
   banks under T6 and T7 to the quarter merge, where the detours stand. The
   ECO now repairs setup (-640.1 to -457.2 ps on its own view) and the trim
   stage swaps flavours without touching a wire (811 swaps here, -485.0 to
