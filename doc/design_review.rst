@@ -136,7 +136,12 @@ folder and the README, or says that the run has not been made.
        iterations and resolved a congestion column at x = 580 um by
        detours of up to 641 um; the router left 282 violations
        (runs/top_spine_route.rst). With the feed fence raised (58af8fa) a
-       congestion probe reads 2 overflow against 84, not yet routed
+       congestion probe reads 2 overflow against 84; routed on the main line
+       of aa9a101, both passes ended with no overflow after 4 and 9 extra
+       iterations (6 and 9 minutes), no net was routed at over three times
+       its box, and the router left 109 violations, 71 of them at one
+       cluster of the ring read multiplexer at x = 1,057 um
+       (runs/top_fence_route.rst)
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -165,7 +170,10 @@ folder and the README, or says that the run has not been made.
        once (flow of 9a0e0a5), 51,792 placed and 62,829 after the tree and
        at sign-off (runs/top_single_pass.rst); on the RTL of 2003859, 54,982
        placed, 65,766 after the tree and 77,038 after the ECO's 2,396 slew
-       and 8,574 hold buffers (runs/top_spine_route.rst)
+       and 8,574 hold buffers (runs/top_spine_route.rst); on the RTL of
+       2aa9cc1 with the feed fence, 55,329 placed, 67,694 after the tree
+       and 70,775 after the ECO's 1,476 slew and 1,655 hold buffers
+       (runs/top_fence_route.rst)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
@@ -189,10 +197,14 @@ folder and the README, or says that the run has not been made.
        SRAM reads (runs/top_final_pass.rst); at sign-off of the top routed
        once (flow of 9a0e0a5) -440.1 ps at SS, worst the same read address
        hop with 294 ps of trunk skew, not SRAM reads
-       (runs/top_single_pass.rst); on the RTL of 2003859, -667.1 ps in the
-       flow's final report, worst the collection banks under T6 and T7 to
+       (runs/top_single_pass.rst); on the RTL of 2003859, -807.7 ps in the
+       flow after the trim, worst the collection banks under T6 and T7 to
        the quarter merge through routing detours, not SRAM reads
-       (runs/top_spine_route.rst)
+       (runs/top_spine_route.rst; its final report's -667.1 ps read a
+       layout with 1,538 unwired nets); on the RTL of 2aa9cc1 with the feed
+       fence, -52.4 ps in the flow's final report (three endpoints, TNS
+       -82.3 ps), worst the broadcast root to the half registers, not SRAM
+       reads (runs/top_fence_route.rst)
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow
