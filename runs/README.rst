@@ -412,9 +412,19 @@ record of each run that decided something is in this folder.
      - top
      - 2003859 (spine stages)
      - GDS, trim stage (flow 6fbe29d)
-     - -667.1 (flow's final report)
-     - -5.0
-     - -74.5
+     - -807.7 after the trim (the final report's -667.1 read 1,538 unwired nets)
+     - -32.2
+     - -83.1
      - 0 (46 and 50 extra iterations)
      - 282 router violations; DRC deck not run
      - 13,349.2
+   * - top_fence_route
+     - top
+     - 2aa9cc1 (feed fence, M8/M9 mesh)
+     - GDS and full sign-off run (flow aa9a101)
+     - -52.4 (sign-off, SS)
+     - -0.08
+     - -48.2 at SS, -32.8 at FF (sign-off)
+     - 0 (4 and 9 extra iterations)
+     - 109 router violations, 20 shorts at LVS, 8 DRC markers beyond a stock block's
+     - 12,839.5

@@ -17,55 +17,59 @@ full sign-off run gives **SIGNOFF PASS** (flow of `587f3c1`, RTL `1399c7f`),
 and the tile rebuilt from an empty build folder at `1dad18f` gives the same
 figures (setup +23.9 ps, hold +7.6 ps) and **SIGNOFF PASS** with the record
 of `aaac6c4` (the run before it failed only the record check, on the drain
-latency recorded before the RTL of `a8ce244`, 9 cycles against 10). The RTL passes its testbench, coverage and
+latency recorded before the RTL of `a8ce244`, 9 cycles against 10). Its full
+sign-off run at `eb01c11`, with the top RTL of `2aa9cc1` that its
+configuration reads, gives **SIGNOFF PASS** again. The RTL passes its testbench, coverage and
 mutant checks at both levels.
 
-The top of the RTL at `2003859` (spine stages of `b76fc45`) has a final
-GDS from `make top` with the ECO and trim stages of `6fbe29d`
-(`runs/top_spine_route.rst`). Its trim stage left 1,538 nets without a
-wire (fixed in `aa9a101`), so the finish stage's extraction and the sign-off
-run on it (slack, electrical and clocks: setup -667.1 ps) timed a layout
-with those wires missing and are no figures of the routed top. On the
-second routing pass's extraction, after the trim's swaps, the flow reads
-setup -807.7 ps at SS (TNS -32.2 ns) and hold -83.1 ps, and the router
-left 282 violations. Global routing resolved a congestion column
-at the west edge of the sequencer's fence with long detours, which cost the
-spine paths up to 900 ps of wire delay. The main line since `ce27d4d` holds
-the fixes, none of them routed yet: the fence change for that column
-(`58af8fa`), the power mesh on the feed rows (`56ef79e`,
-`runs/top_ir_grid.rst`) and three RTL changes on the last long spine paths
-(`runs/top_spine_paths.rst`).
+The top of the RTL at `2aa9cc1` (spine stages, feed fence of `58af8fa`,
+M8/M9 mesh of `56ef79e`) was built by `make top` from synthesis to GDS in
+2 hours 14 minutes on the flow of `aa9a101` (`runs/top_fence_route.rst`)
+and has had the full sign-off run (`signoff run signoff/cae_top.toml
+--record`, its figures in `runs/signoff.csv`). It is **not signed off**: it
+fails setup by 52.4 ps at three endpoints (the broadcast root to the half
+registers), hold by 48.2 ps at SS and 32.8 ps at FF (447 endpoints at FF),
+slew at 498 pins, four register clock pins' slew at TT (84.0 ps against
+60 ps), routing (109 router violations, 20 shorts at LVS) and DRC (8
+markers beyond a stock block's), most of the layout misses in one cluster
+of the ring read multiplexer at x = 1,057 um. Static drop passes (VDD
+1.70%, VSS 1.34%), as do equivalence, the RTL match, gate simulation,
+bench, coverage, mutants, structure, crossings, placement, macros, grid,
+power, corners, parasitics, constraints, exceptions, capacitance and the
+port skew. The project's scan shift simulation passes through all 36
+chains, the SLVT share is 6.8%, the drain table gives 11 cycles for every
+tile, and flat timing gives a core skew of 56.0 ps at SS and 70.2 ps at FF
+across the tile boundary, within 100 ps. That run's `levels` check failed
+on the tile's sign-off report, which predated the top RTL changes that the
+tile's configuration reads; the tile's run repeated at `eb01c11` gives
+SIGNOFF PASS.
 
-The last full sign-off run of the top was on the top of `d3a377c` after the
-ECO pass (`runs/top_eco_pass.rst`, `signoff run signoff/cae_top.toml
---record` on the flow of `69b844c`). It fails setup (-485.0 ps at SS), hold
-(-46.7 ps at SS, -39.7 ps at FF), slew (1,358 pins), one clock pin's slew
-(60.6 ps against 60 ps), routing (153 router violations, 23 shorts at LVS,
-8 DRC markers beyond a stock block's) and the static drop (VDD 3.46%, VSS
-13.2%). Equivalence, the RTL match, gate simulation, bench, coverage,
-mutants, structure, crossings, placement, macros, grid, power, corners,
-parasitics, constraints, exceptions and the port skew pass.
+The top before it, of the RTL at `2003859`, routed through a congestion
+column with detours and reads -807.7 ps in the flow
+(`runs/top_spine_route.rst`); its trim stage had left 1,538 nets without a
+wire (fixed in `aa9a101`), so its final report and its sign-off figures
+are no figures of a routed top.
 Each figure below names its record in `runs/`, which gives the commit of the
 RTL and flow that made it.
 
-![Top of 2003859, routed and trimmed](runs/cae_top_routed.png)
+![Top of 2aa9cc1, routed and trimmed](runs/cae_top_routed.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -485.0 ps (832 endpoints, TNS -95.1 ns), worst a ring SRAM read register to the broadcast root; -440.1 ps routed once without the ECO (9a0e0a5); spine-stage top of 2003859 (flow 6fbe29d): -807.7 ps in the flow after the trim, on the second pass's extraction (its sign-off figure, -667.1 ps, read a layout with 1,538 nets unwired by the trim) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_single_pass.rst, runs/top_spine_route.rst |
-| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top, RTL d3a377c at sign-off after the ECO pass (flow 72dda6f): -46.7 ps at SS (25 endpoints), -39.7 ps at FF (169 endpoints), against -194.3 ps at FF (2,282 endpoints) routed once; spine-stage top of 2003859: -83.1 ps in the flow after the trim (sign-off's -79.4 ps at SS and -73.4 ps at FF read a layout with 1,538 nets unwired) | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_spine_route.rst |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps | tile: +23.9 ps at sign-off (flow 587f3c1, rebuilt at 1dad18f and 9a0e0a5); top of 2aa9cc1 (flow aa9a101) at sign-off: -52.4 ps (3 endpoints, TNS -82.3 ps), worst the broadcast root to the half registers; earlier tops: -485.0 ps (d3a377c after the ECO pass), -807.7 ps in the flow (2003859, detours) | runs/tile_place_route.rst, runs/top_fence_route.rst, runs/top_eco_pass.rst, runs/top_spine_route.rst |
+| Hold at SS and FF | 0 ps | tile: +7.6 ps at sign-off; top of 2aa9cc1 at sign-off: -48.2 ps at SS (13 endpoints), -32.8 ps at FF (447 endpoints, TNS -6.7 ns); d3a377c after the ECO pass: -46.7 ps at SS, -39.7 ps at FF | runs/tile_place_route.rst, runs/top_fence_route.rst, runs/top_eco_pass.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile with the spine stages (b76fc45); 10 on a8ce244 to d3a377c, 9 at 000fcd2 | bench run `drain` |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,116 routed | runs/tile_place_route.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | RTL d3a377c: 32,174 at synthesis, 51,792 placed, 62,829 after the tree, 70,902 after the ECO and at sign-off | runs/top_single_pass.rst, runs/top_eco_pass.rst |
-| SLVT share | 28% | tile: 0.0%; top: 5.7% in the first routed top (004de8d, `scripts/vt_share.tcl`), 4.8% in the flow's report after the ECO of d3a377c, 6.7% after the trim stage of the spine-stage top | runs/tile_place_route.rst, runs/top_place.rst, runs/top_spine_route.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | RTL 2aa9cc1: 35,999 at synthesis in sign-off's count (its size check passes), 55,329 placed, 67,694 after the tree, 70,775 after the ECO and at sign-off; RTL d3a377c: 32,174 at synthesis | runs/top_fence_route.rst, runs/top_single_pass.rst |
+| SLVT share | 28% | tile: 0.0%; top of 2aa9cc1: 6.8% (`scripts/vt_share.tcl` on the final database) | runs/tile_place_route.rst, runs/top_fence_route.rst |
 | Tile outline, twice as tall as wide, 60% | 60% | 72.9 x 145.8 um, 53.9% routed | runs/tile_place_route.rst |
 | Channels between tiles | 10 um | 8.32 um | runs/top_place.rst |
-| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of d3a377c after the ECO pass: VDD 3.46%, VSS 13.2%; new mesh on the placed top, own PSM probe: VDD 1.83%, VSS 1.70% | runs/tile_place_route.rst, runs/top_eco_pass.rst, runs/top_ir_grid.rst |
-| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5; full run again at 79ab5b2 on the spine-stage RTL, through which its bench runs); top of d3a377c after the ECO pass: fails on slack, electrical, clock slew (one pin), IR drop, routing, DRC and LVS | runs/tile_place_route.rst, runs/top_eco_pass.rst |
+| Static IR drop | 1% tile, 2% top | tile: 0.14%; top of 2aa9cc1 at sign-off: VDD 1.70% (11.9 mV), VSS 1.34% (9.4 mV); d3a377c on the old grid: VDD 3.46%, VSS 13.2% | runs/tile_place_route.rst, runs/top_fence_route.rst, runs/top_eco_pass.rst |
+| Sign-off, every level | SIGNOFF PASS | tile: SIGNOFF PASS (rebuilt at 9a0e0a5; full run again at eb01c11 on the top RTL of 2aa9cc1); top of 2aa9cc1: SIGNOFF FAIL on slack, electrical, clock slew (4 pins), routing, LVS (20 shorts), DRC (8 markers), levels (stale tile report) and the stale IR pending row | runs/tile_place_route.rst, runs/top_fence_route.rst |
 
 Drain latency measured by the testbench (`scripts/drain_table.sh` at `22b4d5b`; CI's bench run `drain` of
 `signoff run --only lock,design,bench` at `73ed031` gives the same), from the
@@ -101,37 +105,33 @@ run passes every check (gate simulation, equivalence, structure, crossings,
 placement, grid, routing, power 16.1 mW on the workload, IR drop 0.14%, DRC,
 LVS, setup and hold in every mode and corner), with its figures recorded in
 `runs/signoff.csv`. CI (`bash .ci/run`, eight steps) passes in a fresh clone
-with an empty HOME at `73ed031` (the spine stages on the flow of
-`69b844c`), as before at `f7e0b0e` and `1dad18f`. On the single-pass top of
-`d3a377c` the project's scan shift simulation passes through all 36 chains,
-the SLVT share is 5.0% (0.0% in the tile), and the drain table gives 10
-cycles for every tile. The top's sign-off run after the ECO pass passes
-every function, equivalence, crossing, placement, grid, power and
-constraint check, and the port skew.
+with an empty HOME at `ce27d4d`, as before at `73ed031`, `f7e0b0e` and
+`1dad18f`. On the top of `2aa9cc1` the project's scan shift simulation
+passes through all 36 chains, the SLVT share is 6.8% (0.0% in the tile),
+the drain table gives 11 cycles for every tile, and the core skew across
+the tile boundary is within 100 ps. Its full sign-off run passes every
+function, equivalence, crossing, placement, grid, power, IR drop,
+capacitance and constraint check, and the port skew.
 
 Open, each listed in `signoff/pending`:
 
-- the top's setup and hold. The spine-stage top (`runs/top_spine_route.rst`)
-  reads -807.7 ps and hold -83.1 ps in the flow after the trim, worst from the collection
-  banks under T6 and T7 to the quarter merge, where the detours stand. The
-  ECO now repairs setup (-640.1 to -457.2 ps on its own view) and the trim
-  stage swaps flavours without touching a wire (811 swaps here, -485.0 to
-  -303.7 ps on the top of `d3a377c`), but the second routing pass lost
-  what the ECO gained;
-- the top's slew (1,358 pins on the top of `d3a377c`; slew repair may no
-  longer use BUFx2 or BUFx3) and one SRAM read register's clock slew;
-- the top's layout: the router's violations (282 on the spine-stage top, 238
-  of them in the congestion column at x = 500 to 600 um) and the static
-  drop. `scripts/ir_probe.tcl` puts 97% of the VDD drop in the M9 and M8
-  sheets; the new mesh reads 12.8 mV on VDD and 11.9 mV on VSS on the
-  placed top with 5 mW SRAMs, against 14 mV, and has not been routed;
-- the clock trunk: parts of it are routed on M2 and M3, with a clock latency
-  of about 1.1 ns at SS. The ECO balances the branches on the extracted
-  parasitics;
-- the core skew across the tile boundary and flat timing of both levels
-  (`scripts/flat_timing.tcl`), last run on the single-pass top of
-  `d3a377c` (167.2 ps at SS against 100 ps). Flat timing, the scan shift
-  simulation and the SLVT script were not run on the tops since then.
+- the top's setup: -52.4 ps at three endpoints from the broadcast root to
+  the half registers, which the ECO's setup repair met on its own view
+  (-28.5 ps) and the second routing pass lost again (-193.8 ps before the
+  trim's 305 flavour swaps);
+- the top's hold: -48.2 ps at SS and -32.8 ps at FF (447 endpoints), which
+  moves when the second routing pass lays every wire again. The hold ECO
+  stage (`flow/top/hold.tcl`, `TOP_HOLD=1`, off by default) repairs it on
+  the final parasitics and routes only its buffers' nets; it has not yet
+  finished a run (`runs/top_fence_route.rst`);
+- the top's slew (498 pins at SS, worst 0.65 ns on long-wire buffers) and
+  four register clock pins' slew at TT (84.0 ps against 60 ps);
+- the top's layout: the router's 109 violations, 20 shorts at LVS and 8 DRC
+  markers beyond a stock block's, 71 of the violations in one cluster of
+  the ring read multiplexer's AND gates at x = 1,057 um;
+- flat timing of both levels (`scripts/flat_timing.tcl`) shows the same
+  setup and hold misses as the top; its core skew across the tile boundary
+  (56.0 ps at SS, 70.2 ps at FF) is within the limit.
 
 ## RTL freeze
 
@@ -178,8 +178,10 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make tile` | the tile from RTL to GDS and its views |
 | `make tile-abstract` then `make top TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top against the globally routed tile's abstract, while the tile is routed in detail; its finish stage needs the tile's final GDS |
-| `make top` | the top from RTL to GDS with one routing pass, the router bounded at iteration 3 (`top-route`, `top-finish`) |
-| `make top TOP_ECO_PASS=1` | the same with the repair ECO between two routing passes (`top-route`, `top-eco`, `top-reroute`, `top-finish`), about 1.5 hours more |
+| `make top` | the top from RTL to GDS: a first routing pass bounded at iteration 0 (`TOP_ROUTE1_END_ITER`), the repair ECO, a second pass bounded at iteration 3 (`TOP_ROUTE2_END_ITER`), the trim by flavour swaps and the finish stage (`top-route`, `top-eco`, `top-reroute`, `top-trim`, `top-finish`); about 2 h 15 min |
+| `make top TOP_ECO_PASS=0` | one routing pass, finished from `5_route`, with no repair after the tree |
+| `make top TOP_HOLD=1` | adds the hold ECO (`top-hold`) between the trim and the finish stage; not yet run to the end |
+| `make probe-congestion-top` | a short global routing of the clocked top, to judge placement changes |
 | `make signoff` | both levels to GDS, `signoff run` and the own checks |
 | `make power-sources` | regenerates the top's supply feed points for sign-off from its power grid |
 | `make ci` | the test command that CI runs |
