@@ -6,7 +6,7 @@ TILE_SDC := constraints/cae_tile.sdc
 TILE_COMMON := flow/common/platform.tcl flow/common/open.tcl
 
 TILE_ENV := DESIGN=cae_tile BUILD_DIR=$(TILE_DIR) LEVEL_DIR=flow/tile SDC_FILE=$(TILE_SDC) \
-	TOP_LAYER=M6 CLOCK_PERIOD_PS=941 PLACE_DENSITY=0.62 TMPDIR=/tmp
+	TOP_LAYER=M6 CLOCK_PERIOD_PS=941 PLACE_DENSITY=0.66 TMPDIR=/tmp
 
 # Run one stage, keep its log and show its progress lines
 # $(1) stage name, $(2) command

@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Tile outline at 60% utilization: 5,433 um2 of routed cells need about
+# 9,055 um2 of core, about 68.9 x 137.8 um with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 9500
