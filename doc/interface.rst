@@ -620,6 +620,17 @@ Resets
        address was accepted before completes normally, except that a CMD2
        write completed during the reset pushes nothing. ``CTRL``, ``IRQ`` and
        ``CMD0`` to ``CMD2`` keep their values.
+   * - ``rst_n`` asserted while a command runs
+     - The sequencer and the broadcast network drop the operations that
+       they hold, and the tiles carry out every operation that has reached
+       their inputs, because a tile's ``rst`` rises three rising edges of
+       ``clk`` after the assertion. An RFLOAD therefore writes its whole
+       entry or leaves it unchanged. If it waits for its weight beat, the
+       entry is written when ``rst_n`` is asserted after the eleventh rising
+       edge of ``clk`` that follows the edge accepting the beat, and keeps
+       its old value when ``rst_n`` is asserted earlier. Any other register
+       file entry or SRAM word that the command would have written is
+       unknown afterwards.
    * - ``axi_rst_n`` low, ``rst_n`` high
      - The AXI4-Lite slave and its registers reset: ``CTRL``, ``IRQ`` and
        ``CMD0`` to ``CMD2`` clear, any access in progress is abandoned and

@@ -371,6 +371,43 @@ def rfload_case():
     return case
 
 
+def reset_rfload_case():
+    rng = np.random.default_rng(1111)
+    case = Case("reset_rfload")
+    x = random_bytes(rng, 16, 256)
+
+    # Value groups in the three ring slots, as for the rfload case
+    case.add(CLEAR)
+    load(case, x, transpose=True)
+    for _ in range(3):
+        case.add(RING)
+        project(case, PROJ, random_bytes(rng, 16, 256), rng.integers(20000, 65536, 256), 24, count=0, dest=2)
+
+    # Sum with the old and the new probabilities of key block 2, then restore the old ones
+    first, second, old, new = (random_bytes(rng, 16) for _ in range(4))
+    case.add(RFLOAD, wgt=[first], entry=1)
+    case.add(RFLOAD, wgt=[second], entry=3)
+    case.add(RFLOAD, wgt=[old], entry=5)
+    case.add(WSUM, e0=1, e1=3, e2=5, scale=30000, shift=25)
+    case.add(RFLOAD, wgt=[new], entry=5)
+    case.add(WSUM, e0=1, e1=3, e2=5, scale=30000, shift=25)
+    case.add(RFLOAD, wgt=[old], entry=5)
+    if np.array_equal(case.results[0], case.results[1]):
+        raise SystemExit("reset_rfload: the new entry does not change the sum")
+
+    # Replay a core reset and three RINGs with the RFLOAD of the new beat dropped or landed
+    for landed, expected in ((False, case.results[0]), (True, case.results[1])):
+        engine = copy.deepcopy(case.engine)
+        if landed:
+            engine.execute(case.commands[-3], model.Stream([], "activation"), model.Stream([new], "weight"), None)
+        engine.reset()
+        results = []
+        for command in [model.encode(RING)] * 3 + [case.commands[-2]]:
+            engine.execute(command, model.Stream([], "activation"), model.Stream([], "weight"), results)
+        check(f"reset_rfload after a reset, RFLOAD {'landed' if landed else 'dropped'}", results[0], expected)
+    return case
+
+
 def small_case():
     rng = np.random.default_rng(808)
     case = Case("small")
@@ -686,7 +723,7 @@ def main():
 
     cases = []
     for builder in (projection_case, attention_case, convolution_case, garbage_case, first_chunks_case,
-                    stalls_case, rfload_case, small_case, softmax_case, requant_case, writeback_case):
+                    stalls_case, rfload_case, reset_rfload_case, small_case, softmax_case, requant_case, writeback_case):
         print(f"{builder.__name__[:-5]}: building")
         if builder is first_chunks_case:
             case = builder(cases[-1])

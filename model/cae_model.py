@@ -168,6 +168,8 @@ class Engine:
         self.reset()
 
     # Core reset keeps the SRAMs, register files and softmax sums
+    # An RFLOAD cut short by the reset lands whole or not at all, so run it before reset()
+    # when its operation reached the tiles, and drop it otherwise.
     def reset(self):
         self.softmax.clear()
         self.slot = 0

@@ -61,11 +61,10 @@ against the specification. None has been proved by an equivalence run.
        clock in that cycle.
    * - tile 100
      - ``operation_valid`` stuck at 1
-     - Open. The operations caught in the broadcast stages when ``rst_n``
-       asserts would take effect, and an RFLOAD's register file write could
-       outlast the tile reset. The interface does not yet say whether an
-       operation in flight at a core reset completes, so no check can be
-       written from it.
+     - Caught since by ``resets`` (section *Operations in flight at a core
+       reset* below). With the mutant, an RFLOAD that a core reset catches
+       in the broadcast stages still writes its entry, which a WSUM after
+       the reset shows.
 
 With the RTL and testbench of ``a67d1fa`` (the retimed result path and
 command push) the draw moves by one mutant in the input memory: the top
@@ -189,3 +188,64 @@ The survivors are the six listed above under the numbers 2, 9, 14, 92, 93
 and 105 of this draw. The lock check had nothing to compare in this
 checkout. The tile's sign-off, whose bench list also gained the run, and
 gate simulation of the new run were not run.
+
+
+Operations in flight at a core reset
+------------------------------------
+
+Tile 100 survived because *Siljan-CAE interface*, section *Resets*, did not
+say whether an operation in flight at a core reset completes. The RTL
+settles it. ``rst_n`` clears the sequencer's delay line and the valid bits of
+the root, half and quarter banks at the next edge, but the operation fields
+are not reset and go on to the tiles with ``bc_valid`` low. A tile's ``rst``
+comes through the root, half and quarter stages, so it rises three edges
+after the assertion. The one operation at the tile inputs in the cycle of
+the assertion is carried out, and the tile's register file write (write
+select and data) is not reset, so an RFLOAD there writes its entry. The
+RTL was left as it is, and the rule is now in the interface's reset table.
+An RFLOAD that waits for its weight beat reaches the tile inputs at the
+eleventh edge after the edge that accepts the beat, so its entry is written
+if ``rst_n`` is asserted after that edge, and keeps its old value otherwise.
+
+With ``operation_valid`` stuck at 1 the tiles also carry out the three
+operations behind it (in the half and root banks and at the end of the
+sequencer's delay line), so the entry is written for a reset asserted after
+edges 8, 9 and 10 as well. The run ``resets`` now ends with case
+``reset_rfload``: three value groups in the ring, entries 1, 3 and 5 loaded
+and a WSUM over them, once with the old and once with the new entry 5. Then
+13 trials each push the RFLOAD of the new beat, assert ``rst_n`` after edge
+0 to 12 from the beat, push three RINGs and the WSUM, drain every tile and
+restore the old entry. The case generator checks both sums against the
+model after a reset and three RINGs. On a copy of the RTL outside the
+repository with ``operation_valid`` tied to 1 the run fails::
+
+  cycle 10670: resets: rst_n asserted after edge 8 from the RFLOAD beat: entry 5 written, expected kept
+  ERROR cycle 10670: rst_n asserted after edge 8 from the RFLOAD beat: entry 5 written, expected kept
+  BENCH FAIL: 51 errors in test resets, first: case reset_rfload group 0 tile 0: result 20f736fe1717e09c96f41d0dd117f8d5, expected 11081b03010ef7bfb4f72106e81bf1bf
+
+On the RTL of ``2aa9cc1`` every run of ``make bench`` passes, and
+``resets`` reports the entry kept for edges 0 to 10 and written for 11 and
+12. ``signoff run signoff/cae_tile.toml --only lock,design,bench,mutants``
+passes lock, design, bench (ten runs, 91 s) and mutants::
+
+  PASS  mutants      2 of 2 items passed, 183 s
+  100,control,caught,test=resets,rtl/tile/cae_tile.v:91: operation_valid stuck at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile draw
+     - Before
+     - After
+   * - All modules
+     - 29 of 30
+     - 29 of 30, one proved equivalent, one set aside
+   * - Control logic
+     - 19 of 20
+     - 20 of 20
+
+The one survivor is tile 15 (``snap_e2`` reset value stuck at 1), for the
+reason given above. The top's sign-off, coverage and gate simulation were
+not run with the new trials. The rule's outcome for an RFLOAD whose beat
+arrived before it started, and for the entries and SRAM words of other
+commands cut short, which the interface leaves unknown, is not tested.

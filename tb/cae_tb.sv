@@ -58,6 +58,10 @@ module cae_tb;
   localparam logic [31:0] LOAD_TRANSPOSED = {12'h0, 1'b1, 15'h0, 4'd1};
   localparam logic [31:0] IGNORED_BY_LOAD = 32'h0F3C_96A5;
 
+  // An RFLOAD that waits for its weight beat reaches the tile inputs at the eleventh edge after
+  // the edge that accepts the beat. A core reset asserted after that edge leaves its write in place.
+  localparam int RFLOAD_LAND_EDGES = 11;
+
   // Clocks and resets
   real period_ns = 0.941;
   real high_ns;
@@ -1600,6 +1604,70 @@ module cae_tb;
     end
   endtask
 
+  // Keep the last result beat
+  logic [127:0] last_result = '0;
+
+  always @(posedge clk) begin
+    if (m_res_valid && m_res_ready) last_result <= m_res_data;
+  end
+
+  // Push the RFLOAD of the new beat of case reset_rfload, assert rst_n a number of edges after
+  // the beat is accepted, and read the entry back through a WSUM once the reset is over
+  task automatic reset_rfload_trial(input int edges);
+    logic [1:0] response;
+    bit expect_landed;
+    string outcome;
+    string expected;
+
+    // Start the RFLOAD and let it wait for its beat
+    push_command(command_memory[command_count - 3], response);
+    if (response !== OKAY) fail($sformatf("push of the RFLOAD before rst_n answered %b", response));
+    wait_command_taken();
+
+    // Offer the beat, then assert rst_n the chosen number of edges after it is accepted
+    s_wgt_data = weight_memory[weight_count - 2];
+    s_wgt_valid = 1'b1;
+    do step_clk(); while (!weight_taken);
+    s_wgt_valid = 1'b0;
+    repeat (edges) step_clk();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (8) step_clk();
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (8) step_clk();
+
+    // Make the three key blocks valid again and sum over them
+    repeat (3) begin
+      push_command({92'h0, 4'(OP_RING)}, response);
+      if (response !== OKAY) fail($sformatf("push of RING after rst_n answered %b", response));
+    end
+    push_command(command_memory[command_count - 2], response);
+    if (response !== OKAY) fail($sformatf("push of the WSUM after rst_n answered %b", response));
+
+    // Drain the group against the old sum or the new one
+    expect_landed = edges >= RFLOAD_LAND_EDGES;
+    drain_group = expect_landed ? 1 : 0;
+    for (int tile = 0; tile < 16; tile++) offer_drain(tile);
+    drain_valid = 1'b0;
+    while (pending.size() != 0) step_clk();
+    if (last_result === result_memory[16]) outcome = "written";
+    else if (last_result === result_memory[0]) outcome = "kept";
+    else outcome = "neither kept nor written";
+    expected = expect_landed ? "written" : "kept";
+    $display("cycle %0d: resets: rst_n asserted after edge %0d from the RFLOAD beat: entry 5 %s, expected %s", cycle, edges, outcome, expected);
+    if (outcome != expected) fail($sformatf("rst_n asserted after edge %0d from the RFLOAD beat: entry 5 %s, expected %s", edges, outcome, expected));
+
+    // Restore the old entry
+    push_command(command_memory[command_count - 1], response);
+    if (response !== OKAY) fail($sformatf("push of the RFLOAD that restores entry 5 answered %b", response));
+    s_wgt_data = weight_memory[weight_count - 1];
+    s_wgt_valid = 1'b1;
+    do step_clk(); while (!weight_taken);
+    s_wgt_valid = 1'b0;
+    wait_idle("RFLOAD of the old entry");
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     logic [31:0] value;
@@ -1885,6 +1953,16 @@ module cae_tb;
     repeat (16) step_clk();
     expect_register(ADDRESS_STATUS, {12'h0, 4'd0, 2'd1, 6'd16, 8'h00}, 32'h000F_FF3F, "STATUS after rst_n and a RING in capture mode");
     mark_progress();
+
+    // Check an RFLOAD's write lands only if the operation reached the tiles before rst_n
+    $display("cycle %0d: resets: rst_n asserted behind the weight beat of an RFLOAD", cycle);
+    run_case("reset_rfload");
+    if (command_memory[command_count - 3][3:0] != 4'(OP_RFLOAD) || command_memory[command_count - 2][3:0] != 4'(OP_WSUM) ||
+        command_memory[command_count - 1][3:0] != 4'(OP_RFLOAD) || group_count != 2) begin
+      fail("case reset_rfload no longer ends with RFLOAD, WSUM and RFLOAD after two result groups");
+    end else begin
+      for (int edges = 0; edges <= RFLOAD_LAND_EDGES + 1; edges++) reset_rfload_trial(edges);
+    end
   endtask
 
   // Main sequence
