@@ -564,12 +564,15 @@ within its planned 32,000.
 Tile outline
 ~~~~~~~~~~~~
 
-The core holds the cells after scan with 10% added for the clock tree and
-repair, at 60% utilization: 5,242 um2 x 1.10 / 0.60 = 9,611 um2. The width is
-rounded up to a multiple of the 2.7 um M5 strap pitch, so that the height,
-twice the width, is a multiple of the 5.4 um M6 strap pitch and of the row
-height. With a 1.08 um margin between the die edge and the rows, 72.9 um by
-145.8 um gives a core of 10,161 um2. The chain ports sit on the west and east
+The die holds the routed cells at 60% utilization. The cells after scan
+take 5,242 um2, and the clock tree and repair add about 4% (5,433 um2 in
+the routed tile), so the die needs 5,242 um2 x 1.04 / 0.60 = 9,087 um2.
+The width is the multiple of the 2.7 um M5 strap pitch whose die comes
+nearest that area, so that the height, twice the width, is a multiple of
+the 5.4 um M6 strap pitch and of the row height. The tile is 67.5 um by
+135.0 um (9,112.5 um2, within the limit of 9,500 um2). With a 1.08 um
+margin between the die edge and the rows, its core is 8,680 um2, 60.4%
+used after scan. The chain ports sit on the west and east
 edges on M4, level with each other, and every other port on the south edge on
 M5. The tile routes on M1 to M6, with M1 and M2 rails and M5 and M6 straps,
 and its supply pins are the M6 straps.

@@ -46,26 +46,30 @@ endef
 # violations, iterations 1 to 3 took 48 minutes more (runs/top_spine_route.rst).
 # The repair ECO then rebalances the clock branches, repairs slew,
 # capacitance and hold on the extracted parasitics (5_2_eco), and the
-# repaired top is routed again (5_3, 5_4) and finished from 5_4_route.
+# repaired top is routed again (5_3, 5_4), with no bound unless
+# TOP_ROUTE2_END_ITER gives one.
 # TOP_ECO_PASS=0 finishes from 5_route instead, which saves about 1.5 hours
 # and leaves the top unrepaired after the tree.
 # The trim ECO (5_5_trim) then repairs setup on the final parasitics by
-# flavour swaps alone, which keep every wire, and the top is finished from
-# there. TOP_TRIM=0 finishes from 5_4_route.
-# The hold ECO (5_6_hold, TOP_HOLD=1) then repairs hold on the trimmed top's
-# final parasitics and routes only the nets of its buffers; TOP_HOLD=0
-# finishes from 5_5_trim.
+# flavour swaps alone, which keep every wire. The final repair ECO
+# (5_6_repair) repairs slew, capacitance, setup and hold on the trimmed
+# top's final parasitics and routes only the nets that it touched; it is off
+# by default (TOP_REPAIR=1 adds it), because on the top of 2aa9cc1 the
+# detailed router, given the 2,524 touched nets with guides of their own,
+# reported 117,054 violations at 40% of its first iteration and was stopped
+# (runs/top_ring_fence.rst). TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
-TOP_HOLD ?= 0
+TOP_REPAIR ?= 0
 TOP_ROUTE1_END_ITER ?= 0
-TOP_ROUTE2_END_ITER ?= 3
-TOP_HOLD_MARGIN_PS ?= 5
-TOP_HOLD_END_ITER ?= 3
+TOP_ROUTE2_END_ITER ?=
+TOP_REPAIR_SETUP_MARGIN_PS ?= 10
+TOP_REPAIR_HOLD_MARGIN_PS ?= 5
+TOP_REPAIR_END_ITER ?=
 ifeq ($(TOP_ECO_PASS),1)
 ifeq ($(TOP_TRIM),1)
-ifeq ($(TOP_HOLD),1)
-TOP_ROUTED := 5_6_hold
+ifeq ($(TOP_REPAIR),1)
+TOP_ROUTED := 5_6_repair
 else
 TOP_ROUTED := 5_5_trim
 endif
@@ -98,7 +102,7 @@ TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_boun
 	$(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_trim := $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/5_4_route.spef flow/top/trim.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
-TOP_INPUTS_hold := $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/5_4_route.spef $(TOP_DIR)/hash/hold_settings flow/top/hold.tcl \
+TOP_INPUTS_repair := $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/5_4_route.spef $(TOP_DIR)/hash/repair_settings flow/top/repair.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 
@@ -110,13 +114,13 @@ $(TOP_DIR)/hash/tools: FORCE
 # The routing passes' setting, which the finish stage hashes
 $(TOP_DIR)/hash/settings: FORCE
 	@mkdir -p $(@D)
-	@echo "TOP_ECO_PASS=$(TOP_ECO_PASS) TOP_TRIM=$(TOP_TRIM) TOP_HOLD=$(TOP_HOLD)" > $@.new
+	@echo "TOP_ECO_PASS=$(TOP_ECO_PASS) TOP_TRIM=$(TOP_TRIM) TOP_REPAIR=$(TOP_REPAIR)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The hold ECO's margin and router bound, which it hashes
-$(TOP_DIR)/hash/hold_settings: FORCE
+# The final repair ECO's margins and router bound, which it hashes
+$(TOP_DIR)/hash/repair_settings: FORCE
 	@mkdir -p $(@D)
-	@echo "TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_HOLD_END_ITER=$(TOP_HOLD_END_ITER)" > $@.new
+	@echo "TOP_REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN_PS) TOP_REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) TOP_REPAIR_END_ITER=$(TOP_REPAIR_END_ITER)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The router's bound in each pass, which the routing stages hash
@@ -143,7 +147,7 @@ $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_
 $(TOP_DIR)/hash/global_reroute: $(TOP_DIR)/5_2_eco.odb
 $(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_bounds
 $(TOP_DIR)/hash/trim: $(TOP_DIR)/5_4_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
-$(TOP_DIR)/hash/hold: $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/hash/hold_settings $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
+$(TOP_DIR)/hash/repair: $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/hash/repair_settings $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/finish: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS)
 
 # Stages
@@ -192,12 +196,13 @@ $(TOP_DIR)/5_5_trim.odb: $(TOP_DIR)/hash/trim
 	$(call top_run,5_5_trim,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
 		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) $(call top_openroad,trim))
 
-# Hold ECO on the trimmed top: hold buffers, only their nets routed
-$(TOP_DIR)/5_6_hold.odb: $(TOP_DIR)/hash/hold
-	$(call top_run,5_6_hold,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
-		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) HOLD_FROM=5_5_trim HOLD_SPEF=5_4_route \
-		HOLD_TO=5_6_hold HOLD_THREADS=14 HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
-		HOLD_END_ITER=$(TOP_HOLD_END_ITER) $(call top_openroad,hold))
+# Final repair ECO on the trimmed top: only the touched nets routed again
+$(TOP_DIR)/5_6_repair.odb: $(TOP_DIR)/hash/repair
+	$(call top_run,5_6_repair,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
+		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) REPAIR_FROM=5_5_trim REPAIR_SPEF=5_4_route \
+		REPAIR_TO=5_6_repair REPAIR_THREADS=14 REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN_PS) \
+		REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) REPAIR_END_ITER=$(TOP_REPAIR_END_ITER) \
+		$(call top_openroad,repair))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish
 	$(call top_run,6_final,FINISH_FROM=$(TOP_ROUTED) $(call top_openroad,finish))
@@ -218,7 +223,7 @@ probe-congestion-top: $(TOP_DIR)/4_cts.odb
 	$(TOP_ENV) openroad -no_init -exit -threads 4 scripts/congestion_probe.tcl
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-cts top-global-route \
-	top-route top-eco top-reroute top-trim top-hold top-finish check-floorplan-tile check-floorplan-top \
+	top-route top-eco top-reroute top-trim top-repair top-finish check-floorplan-tile check-floorplan-top \
 	probe-congestion-top FORCE
 FORCE:
 
@@ -234,7 +239,7 @@ top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
 top-reroute: $(TOP_DIR)/5_4_route.odb
 top-trim: $(TOP_DIR)/5_5_trim.odb
-top-hold: $(TOP_DIR)/5_6_hold.odb
+top-repair: $(TOP_DIR)/5_6_repair.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Tile abstract after global routing, one corner a session

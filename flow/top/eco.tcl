@@ -44,15 +44,21 @@ read_flow_constraints
 # BUFx2 cells on 150 to 220 um wires, which met the limit on the placement
 # estimates and fed nine of the ten worst of the 1,358 slew misses once
 # routed again (runs/top_eco_pass.rst).
+# The margins allow for the second routing pass, which lays every wire
+# anew: on the top of 2aa9cc1 the ECO met hold (+10.0 ps) and nearly met
+# setup (-28.5 ps) on its own view, and the routed top then missed by
+# 48.2 ps of hold, 193.8 ps of setup before the trim, and slew at 498 pins
+# (runs/top_fence_route.rst). Setup is repaired to 20 ps, hold to 25 ps and
+# slew and capacitance to 25% below their limits.
 global_route -start_incremental
 set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 set_dont_use $weak_buffers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 unset_dont_use $weak_buffers
 report_worst_slack -max -digits 1
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 report_worst_slack -max -digits 1
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 100
+repair_timing -hold -hold_margin 25 -allow_setup_violations -max_buffer_percent 100
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 

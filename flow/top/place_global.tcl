@@ -279,7 +279,7 @@ dict for {fence_name registers} $members {
     }
 }
 
-# Keep the feed's read multiplexers in its fence
+# Keep read multiplexers beside the registers that they read
 # Reached from the broadcast root, the weight FIFO's read multiplexer joined
 # the centre fence, so 890 storage and index nets ran from the feed fence
 # across the whole sequencer fence, and global routing ran out of horizontal
@@ -289,45 +289,76 @@ dict for {fence_name registers} $members {
 # fence instead, and only the FIFO's head crosses to the root. The nets
 # crossing x = 580 um fell from 2,234 to 1,444 and the probe's overflow in
 # the spine from 44 to 2.
-set feed_side {}
-foreach inst [dict get $members feed] {
-    dict set feed_side [$inst getName] 1
-}
-set grown 1
-while {$grown} {
-    set grown 0
+# The ring read multiplexer, which merges the read registers of the six ring
+# SRAMs, likewise joined the fence of the ring return stage 350 um west of
+# the rings. Its 128 AND4 and AND3 gates stood abutted at that fence's east
+# edge, each fed by a long-wire buffer, and that box of 1.2 x 2.6 um held
+# 71 of the 109 violations left by detailed routing (5_4_route of
+# 2aa9cc1). It joins the east end fence below the rings instead, where the
+# density spreads it, and only its 128 outputs cross to the return stage.
+# A gate that feeds only fences matching keep stays with them.
+proc pull_to_sources {target sources {keep ""}} {
+    upvar reached reached gate_by_name gate_by_name
+    set source_side {}
+    foreach inst $sources {
+        dict set source_side [$inst getName] 1
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        dict for {name fence_names} $reached {
+            if {[dict exists $source_side $name]} continue
+            set inputs 0
+            foreach input [[dict get $gate_by_name $name] getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set driver [[$input getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    set inputs 0
+                    break
+                }
+                set source [$driver getInst]
+                if {[string match TIE* [[$source getMaster] getName]]} continue
+                if {![dict exists $source_side [$source getName]]} {
+                    set inputs 0
+                    break
+                }
+                incr inputs
+            }
+            if {$inputs} {
+                dict set source_side $name 1
+                set grown 1
+            }
+        }
+    }
+    set pulled 0
     dict for {name fence_names} $reached {
-        if {[dict exists $feed_side $name]} continue
-        set inputs 0
-        foreach input [[dict get $gate_by_name $name] getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            set driver [[$input getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                set inputs 0
-                break
-            }
-            set source [$driver getInst]
-            if {[string match TIE* [[$source getMaster] getName]]} continue
-            if {![dict exists $feed_side [$source getName]]} {
-                set inputs 0
-                break
-            }
-            incr inputs
-        }
-        if {$inputs} {
-            dict set feed_side $name 1
-            set grown 1
+        if {[dict exists $source_side $name] && $fence_names ne $target} {
+            if {$keep ne "" && [llength [lsearch -all -inline -not -glob $fence_names $keep]] == 0} continue
+            dict set reached $name $target
+            incr pulled
         }
     }
+    return $pulled
 }
-set feed_gates 0
-dict for {name fence_names} $reached {
-    if {[dict exists $feed_side $name] && $fence_names ne "feed"} {
-        dict set reached $name feed
-        incr feed_gates
-    }
-}
+set feed_gates [pull_to_sources feed [dict get $members feed]]
 puts "place: $feed_gates gates driven by the feed's registers alone join its fence"
+set ring_registers {}
+dict for {fence_name registers} $members {
+    if {![string match sram_pair_* $fence_name]} continue
+    foreach inst $registers {
+        if {[string match {rings.*} [string map {\\ {}} [$inst getName]]]} {
+            lappend ring_registers $inst
+        }
+    }
+}
+if {![llength $ring_registers]} {
+    error "place: no ring SRAM wrapper register in the SRAM pair fences"
+}
+set ring_gates [pull_to_sources east_end $ring_registers sram_pair_*]
+if {!$ring_gates} {
+    error "place: no gate is driven by the ring SRAMs' registers alone"
+}
+puts "place: $ring_gates gates driven by the ring SRAMs' registers alone join the east end fence"
 
 set cone_counts {}
 set shared 0

@@ -15,19 +15,22 @@ open_top_stage $from_stage {SS FF}
 set_thread_count 14
 
 # Route
-# The router stops after iteration ROUTE_END_ITER (from the make file), 3 in
-# both passes: the first gives the repair ECO its extracted parasitics, the
-# second routes the repaired top. On the retimed top the violations fell
-# from 38,104 to 4,774 in iterations 0 to 3, and then only to 3,620 in five
-# more iterations of up to an hour each, without the router ending
-# (runs/top_retimed.rst, second detailed routing). The bound lets each pass
-# end in about an hour; what is left is for a fix of its cause, not for more
-# iterations.
-if {![info exists ::env(ROUTE_END_ITER)] || ![string is integer -strict $::env(ROUTE_END_ITER)]} {
-    error "route: ROUTE_END_ITER is not set to an iteration number"
+# The first pass stops after iteration ROUTE_END_ITER (from the make file),
+# 0 by default, because it only gives the repair ECO its extracted
+# parasitics. The second pass routes the repaired top and has no bound
+# (ROUTE_END_ITER empty): the database that it makes goes to sign-off.
+if {![info exists ::env(ROUTE_END_ITER)]} {
+    error "route: ROUTE_END_ITER is not set"
 }
-set bound [list -droute_end_iter $::env(ROUTE_END_ITER)]
-puts "route: $from_stage to $to_stage, router bounded at iteration $::env(ROUTE_END_ITER)"
+if {$::env(ROUTE_END_ITER) eq ""} {
+    set bound {}
+    puts "route: $from_stage to $to_stage, router not bounded"
+} elseif {[string is integer -strict $::env(ROUTE_END_ITER)]} {
+    set bound [list -droute_end_iter $::env(ROUTE_END_ITER)]
+    puts "route: $from_stage to $to_stage, router bounded at iteration $::env(ROUTE_END_ITER)"
+} else {
+    error "route: ROUTE_END_ITER is $::env(ROUTE_END_ITER), not an iteration number"
+}
 detailed_route -output_drc $build_dir/reports/${to_stage}_drc.rpt -save_guide_updates -verbose 1 \
     {*}$bound
 check_antennas -report_file $build_dir/reports/${to_stage}_antenna.rpt
