@@ -38,6 +38,7 @@ ci:
 
 -include flow/tile.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 # Layout pictures for the runs records, reduced to a small palette
 layout-png-%:
@@ -63,7 +64,7 @@ power-sources: $(BUILD)/cae_top/2_2_pdn.odb
 	DATABASE=$(abspath $<) OUTPUT=signoff/cae_top.sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
 # Whole sign-off of both levels, tile first
-signoff: tile top
+signoff: tile top views
 	signoff run signoff/cae_tile.toml
 	$(MAKE) checks-tile
 	signoff run signoff/cae_top.toml

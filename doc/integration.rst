@@ -10,32 +10,58 @@ macro. Ports, registers and commands are in *Siljan-CAE interface*.
 Views
 -----
 
-``make views`` builds every hand-off view from the repository into
-``build/handoff/``:
+``make views`` builds the hand-off views of both macros into
+``build/handoff/``. Each file is named after its macro:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - ``cae_top``
+     - ``cae_tile``
    * - Layout
-     - ``cae_top.gds`` (tiles and SRAM abstracts merged)
+     - ``cae_top.gds``
+     - ``cae_tile.gds``
    * - Abstract
      - ``cae_top.lef``
-   * - Timing
-     - ``cae_top_ss.lib`` (SS, 0.63 V, 100 C) and ``cae_top_ff.lib``
-       (FF, 0.77 V, 0 C), one corner each
+     - ``cae_tile.lef``
    * - Netlist
-     - ``cae_top.v``, with ``cae_tile.v`` for the tile
+     - ``cae_top.v``
+     - ``cae_tile.v``
+   * - Timing at SS (0.63 V, 100 C)
+     - ``cae_top_SS.lib``
+     - ``cae_tile_SS.lib``
+   * - Timing at FF (0.77 V, 0 C)
+     - ``cae_top_FF.lib``
+     - ``cae_tile_FF.lib``
    * - Parasitics
      - ``cae_top.spef``
+     - ``cae_tile.spef``
    * - Constraints
-     - ``cae_top.sdc`` (modes ``func``, ``capture`` and ``shift``, chosen by
-       ``SIGNOFF_MODE``)
+     - ``cae_top_func.sdc``, ``cae_top_capture.sdc``, ``cae_top_shift.sdc``
+     - ``cae_tile_func.sdc``, ``cae_tile_capture.sdc``, ``cae_tile_shift.sdc``
 
-The SRAM timing in every view rests on the kit's typical-only model of
-``fakeram_256x128`` with a 10% derate, so the figures that depend on it are
-estimates.
+The folder also holds a generated ``README.rst`` with the outlines, pin
+counts and the timing found when the views were read back. The timing views
+model the functional mode. There is one constraints file for each mode
+(functional, scan capture and scan shift). The netlist of ``cae_top``
+instantiates ``cae_tile`` and ``fakeram_256x128``, so you link it with the
+tile's views and the SRAM's views from the PDK. The layout of ``cae_top``
+contains the tile's layout, but its SRAM cells are empty, because the PDK has
+no layout of the SRAM.
+
+Every view is read back before it is copied. The abstract and timing views
+are read in OpenROAD and held to the outline and pins of the final layout,
+the netlist is linked with them and read with each mode's constraints and
+with the parasitics, and the layout is read in KLayout and held to the
+abstract. When any of these fails, ``build/handoff/`` is left as it was.
+To make the views from final databases that were built elsewhere, run
+``make views VIEWS_GIVEN=1``, which takes them as they are instead of asking
+the flow stages whether they are current.
+
+The SRAM timing in every view of ``cae_top`` rests on the kit's typical-only
+model of ``fakeram_256x128`` with a 10% derate, so the figures that depend on
+it are estimates.
 
 Clocks
 ------
