@@ -279,6 +279,70 @@ snapshot is not taken again within 24 cycles, no probability operation is
 issued within 24 cycles of a finish or 20 of another probability operation,
 and write port 0 is never due to take two results at the end of one cycle.
 
+Register file
+~~~~~~~~~~~~~
+
+The register file holds eight entries of 128 bits. Read ports 0 and 1 feed
+the low and high halves of the funnel register, and read port 0 also gives
+the scores for a probability operation. Read port 2 selects one byte of its
+entry for the B operand of every lane. Write port 0 takes the requantizer and
+probability results, with its entry select registered a cycle ahead of the
+write, and write port 1 takes ``bc_data``. When both write ports address one
+entry in the same cycle, write port 1 wins.
+
+The operand must reach the lane input one cycle after its read address,
+because the multiplier takes it in that cycle, so every read port completes
+its AND-OR within E0 and fans out to its registers in the same cycle. The
+worst slack of each port in the final tile of ``c5842f0``
+(67.5 x 135.0 um) is given below. It comes from
+``openroad -no_init -exit scripts/regfile_slack.tcl`` on that tile's final
+database and extracted parasitics in functional mode, with setup at SS and
+hold at the worse of SS and FF, which was FF for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Paths to
+     - Setup slack (ps)
+     - Setup endpoint
+     - Hold slack (ps)
+     - Hold endpoint
+   * - read 0
+     - funnel and softmax registers
+     - 191.6
+     - ``funnel/funnel_data[57]_reg/D``
+     - 62.5
+     - ``softmax/result_byte[3].data[3]_reg/D``
+   * - read 1
+     - funnel registers
+     - 231.3
+     - ``funnel/funnel_data[4]_reg/D``
+     - 80.6
+     - ``funnel/funnel_data[104]_reg/D``
+   * - read 2
+     - lane B operand registers
+     - 16.0
+     - ``lane[11].mac_lane/operand_b[6]_reg/D``
+     - 115.9
+     - ``lane[7].mac_lane/operand_b[4]_reg/D``
+   * - write 0
+     - entries, from the requantizer and probability results
+     - 339.4
+     - ``regfile/entry[2].data[113]_reg/D``
+     - 51.5
+     - ``regfile/entry[4].data[3]_reg/D``
+   * - write 1
+     - entries, from the broadcast data register
+     - 354.6
+     - ``regfile/entry[2].data[40]_reg/D``
+     - 68.0
+     - ``regfile/entry[6].data[11]_reg/D``
+
+Read port 2, whose byte reaches all sixteen lanes, has the least margin.
+Its 16.0 ps is also the tile's worst setup slack in the sign-off run of the
+same tile.
+
 Chain
 ~~~~~
 
@@ -300,8 +364,6 @@ The scale register holds two banks of sixteen 16-bit entries. Operations with
 the requantizer's bank, points the other bank's pointer at entry 0 and starts
 filling that one. The requantizer reads its bank for the 24 cycles after the
 snapshot, while the next group's scales fill the other bank.
-
-When both write ports address one entry in the same cycle, write port 1 wins.
 
 Reset
 ~~~~~
