@@ -613,15 +613,15 @@ within its planned 32,000.
    * - Tile
      - 38,000
      - 5,400 um2 after the tree and repair
-     - 72.9 um x 145.8 um
+     - 67.5 um x 135.0 um
    * - Top, own logic
      - 32,000 at synthesis
      - 5,600 um2 at synthesis, 8 x 1,404 um2 of SRAM
-     - 1,509 um x 218 um
+     - 1,420 um x 207 um
    * - Engine
      - about 665,000
      -
-     - 0.33 mm2
+     - 0.29 mm2
 
 Tile outline
 ~~~~~~~~~~~~
@@ -643,7 +643,7 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The sixteen tiles stand in one row from T0 in the west to T15 in the east, all
-in R0, 81.216 um apart with 8.32 um channels that carry wires only. Every
+in R0, 75.6 um apart with 8.1 um channels that carry wires only. Every
 tile origin lies on a 0.432 um grid, a multiple of the site width and of the
 0.048 um pitch of the M4 and M5 tracks, so that the tiles' pins fall on the
 top's tracks. The spine, 64.8 um tall,
@@ -652,9 +652,9 @@ M2, M4 and M6 after the router's reserve, against 1,800 to 2,200 nets across
 each cut between the quarter banks and the centre of the placed top, and
 global routing could not clear its overflow; 64.8 um gives 44% more. The input chunk and history SRAMs face each other at the
 west end, the three key and three value SRAM pairs at the east end, each pair
-as MY and R0 with its pins toward a shared channel. The die is 1,509 um by
-218 um, so the hop from either end of the spine to its centre is up to about
-750 um. The stream input registers stand at the west end, while the weight
+as MY and R0 with its pins toward a shared channel. The die is 1,420 um by
+207 um, so the hop from either end of the spine to its centre is up to about
+710 um. The stream input registers stand at the west end, while the weight
 FIFO and the activation buffer stand in the spine beside the sequencer, which
 reads and pops them in the same cycle, so only their push crosses the spine.
 The weight push passes a register stage half-way along that hop. The SRAM

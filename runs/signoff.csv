@@ -2,18 +2,18 @@ name,figure,value
 cae_tile,bench_drain_cycles,11
 cae_tile,bench_drain_spread_cycles,0
 cae_tile,bench_projection_cycles,4096
-cae_tile,cell_area_um2,5433.31
-cae_tile,core_area_um2,10161.1
-cae_tile,die_area_um2,10628.8
+cae_tile,cell_area_um2,5445.97
+cae_tile,core_area_um2,8679.77
+cae_tile,die_area_um2,9112.5
 cae_tile,excepted_endpoints,0
 cae_tile,exceptions,6
-cae_tile,hold_slack_ns,0.007597
+cae_tile,hold_slack_ns,0.007615
 cae_tile,period_ns,0.941
-cae_tile,power_mw,16.041
-cae_tile,setup_slack_ns,0.023884
+cae_tile,power_mw,16.1483
+cae_tile,setup_slack_ns,0.016008
 cae_tile,synth_cells,37985
 cae_tile,timed_endpoints,29571
-cae_tile,wire_length_um,200116
+cae_tile,wire_length_um,198428
 cae_top,bench_drain_cycles,11
 cae_top,bench_drain_spread_cycles,0
 cae_top,bench_projection_cycles,4096
