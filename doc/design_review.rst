@@ -103,8 +103,8 @@ folder and the README, or says that the run has not been made.
      - One row of 16 tiles in R0 with 8 um channels and the spine along
        their south edges.
      - channel-width check on the placed top
-     - 8.32 um in the placed top (8.05 um before the tiles were put on the
-       track grid)
+     - 8.10 um between the tiles of the top on the 67.5 x 135.0 um tile
+       (runs/top_ring_fence.rst)
    * - DR-11
      - The spine section near the collection merge held 1,724 wires against
        1,760 tracks.
@@ -112,36 +112,12 @@ folder and the README, or says that the run has not been made.
      - Quarter merges and a centre merge, ring selection at the east end,
        single row.
      - global route of the top, overflow in the spine
-     - confirmed at the plan's 45 um spine: about 2,000 nets crossed each
-       cut between the quarter banks and the centre against about 2,000
-       horizontal tracks after the router's reserve, and the first global
-       routing pass left 483,958 overflow; the quarter nets' trunks also ran
-       along the tiles' south edges. With a 64.8 um spine and a buffer below
-       each tile input shared between tiles, the first pass after global
-       placement left 47,644, and global routing of the treed top then
-       removed all overflow in 25 extra iterations (54 minutes, flow of
-       2b6a1f2, runs/top_place.rst). With the router's margin at 0.15
-       instead of 0.25 it removed all overflow in 8 extra iterations
-       (flow of 84c0f99, runs/top_route.rst); detailed routing then left
-       35,968 violations after its first iteration. After the ECO, global
-       routing of the repaired top again ended with no overflow, in 12
-       extra iterations (flow of 2026f32), and detailed routing left 45,963
-       after its first iteration. On the RTL of d3a377c with margins of 0.45 on M2 and
-       0.3 on M3, global routing ended with no overflow and the first
-       detailed pass left 23,910 violations (flow of cd39e27,
-       runs/top_final_pass.rst). Routed once to iteration 3 (flow of
-       9a0e0a5), global routing again ended with no overflow and the
-       router left 95 violations (runs/top_single_pass.rst). With the
-       spine stages (RTL of 2003859) both passes needed 46 and 50 extra
-       iterations and resolved a congestion column at x = 580 um by
-       detours of up to 641 um; the router left 282 violations
-       (runs/top_spine_route.rst). With the feed fence raised (58af8fa) a
-       congestion probe reads 2 overflow against 84; routed on the main line
-       of aa9a101, both passes ended with no overflow after 4 and 9 extra
-       iterations (6 and 9 minutes), no net was routed at over three times
-       its box, and the router left 109 violations, 71 of them at one
-       cluster of the ring read multiplexer at x = 1,057 um
-       (runs/top_fence_route.rst)
+     - global routing of the top ends with no overflow in both passes (4
+       extra iterations each), and the second detailed routing pass ends by
+       itself with no violation after seven iterations, with the ring read
+       multiplexer placed below the rings (runs/top_ring_fence.rst); the
+       history of the spine's height and margins is in the earlier records
+       that runs/README.rst lists
    * - DR-12
      - The planned tile outline holds exactly the planned cells at 60%, with
        no margin.
@@ -149,7 +125,8 @@ folder and the README, or says that the run has not been made.
      - Outline derived from the first synthesis with the tree and repair
        allowance.
      - first synthesis count and the utilization check at placement
-     - 72.9 x 145.8 um; 53.2% after routing
+     - 67.5 x 135.0 um, the cells after routing at 59.8% of the die, within
+       the die area goal of 9,500 um2; SIGNOFF PASS (runs/tile_outline.rst)
    * - DR-13
      - The top's estimate of 16,000 cells leaves out the named flops and
        the SRAM hold buffers (about 25,000 after the tree).
@@ -157,54 +134,17 @@ folder and the README, or says that the run has not been made.
      - Estimate corrected at the first synthesis; room for hold buffers in
        the channels between SRAM pairs.
      - top synthesis and post-tree cell counts
-     - 31,830 at synthesis, within the ceiling of 32,000 that the size
-       check reads from the synthesised netlist; 55,471 placed and 64,620
-       after the tree with 7,223 hold buffers on the 64.8 um spine (flow of
-       2b6a1f2); 55,047 placed and 66,901 after the tree with 9,943 hold
-       buffers (flow of 84c0f99), and 73,648 after the ECO's 1,453 slew and
-       5,294 hold buffers (flow of 2026f32); on the RTL of 56d4010, 55,177
-       placed and 65,983 after the tree with 8,880 hold buffers
-       (runs/top_retimed.rst); on the RTL of d3a377c, 32,172 at synthesis, 51,794
-       placed, 62,812 after the tree and 70,084 after the ECO's 2,065
-       repair and 5,207 hold buffers (runs/top_final_pass.rst); routed
-       once (flow of 9a0e0a5), 51,792 placed and 62,829 after the tree and
-       at sign-off (runs/top_single_pass.rst); on the RTL of 2003859, 54,982
-       placed, 65,766 after the tree and 77,038 after the ECO's 2,396 slew
-       and 8,574 hold buffers (runs/top_spine_route.rst); on the RTL of
-       2aa9cc1 with the feed fence, 55,329 placed, 67,694 after the tree
-       and 70,775 after the ECO's 1,476 slew and 1,655 hold buffers
-       (runs/top_fence_route.rst)
+     - 35,997 at synthesis in the sign-off count, 52,385 placed, 67,142 after
+       the tree and 78,917 after the ECO's 1,421 slew and 10,521 hold
+       buffers (runs/top_ring_fence.rst)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor
      - 240 ps with the 10% derate, and a read register beside each SRAM.
      - top timing at SS with the SRAM derate
-     - after the tree on the 64.8 um spine (flow of 2b6a1f2), setup
-       -904.5 ps, TNS -46.2 ns, placement estimate; the worst paths are the
-       write-back's ring write to the ring wrappers, the weight FIFO's read
-       index and the stream buffer's count, not SRAM reads; the chunk and
-       ring reads reach the root within -65 ps. Flow of 84c0f99: -357.4 ps
-       placed, -359.9 ps after the tree and -537.4 ps with global routing
-       parasitics before repair; the worst paths there are the sequencer's
-       read address to the east ring wrappers and the centre merge to the
-       result FIFO, not SRAM reads (runs/top_route.rst). Extracted after
-       the first routing iteration (004de8d) -659.9 ps, worst the centre
-       merge to the result FIFO; on the RTL of 56d4010 -417.1 ps after the
-       tree, worst the m_res_ready port into the result FIFO's clock gates
-       (runs/top_retimed.rst); on the RTL of d3a377c, -377.0 ps extracted after the
-       first routing pass, worst the broadcast root to the quarter banks
-       and the sequencer's read address to the west key SRAM wrapper, not
-       SRAM reads (runs/top_final_pass.rst); at sign-off of the top routed
-       once (flow of 9a0e0a5) -440.1 ps at SS, worst the same read address
-       hop with 294 ps of trunk skew, not SRAM reads
-       (runs/top_single_pass.rst); on the RTL of 2003859, -807.7 ps in the
-       flow after the trim, worst the collection banks under T6 and T7 to
-       the quarter merge through routing detours, not SRAM reads
-       (runs/top_spine_route.rst; its final report's -667.1 ps read a
-       layout with 1,538 unwired nets); on the RTL of 2aa9cc1 with the feed
-       fence, -52.4 ps in the flow's final report (three endpoints, TNS
-       -82.3 ps), worst the broadcast root to the half registers, not SRAM
-       reads (runs/top_fence_route.rst)
+     - setup met at sign-off of the top on the 60% tile (+0.05 ps at SS,
+       worst the broadcast root to the half registers), no SRAM read among
+       the worst paths (runs/top_ring_fence.rst)
    * - R2-1
      - A drain returned the output buffer as it was, with no tie to a
        finished result, so a late weight beat gave a stale vector and a slow
@@ -230,7 +170,8 @@ folder and the README, or says that the run has not been made.
      - The top's power analysis takes each tile's power from the tile's own
        sign-off run, drawn at the tile's M6 supply pins.
      - top power and IR-drop run
-     - not run
+     - the top's sign-off IR analysis draws each tile's 16.0 mW from the tile's
+       own sign-off run and passes: VDD 1.56%, VSS 1.42% (runs/top_ring_fence.rst)
    * - R2-4
      - AXI4-Lite accepted a start command while the sequencer was in reset,
        and the command was lost.
@@ -245,4 +186,6 @@ folder and the README, or says that the run has not been made.
      - A maximum port skew is stated for the integrator and added to the
        inter-clock uncertainty for setup and hold in both directions.
      - top timing in every mode
-     - constraint added; top timing not closed
+     - constraint in every mode of the top's constraints; the port skew check passes at sign-off; hold on the AXI4-Lite
+       command registers into the command queue misses by 26.6 ps at FF
+       (runs/top_ring_fence.rst)

@@ -428,3 +428,23 @@ record of each run that decided something is in this folder.
      - 0 (4 and 9 extra iterations)
      - 109 router violations, 20 shorts at LVS, 8 DRC markers beyond a stock block's
      - 12,839.5
+   * - tile_outline
+     - tile
+     - 2aa9cc1 (tile unchanged since 1399c7f)
+     - GDS, views and full sign-off run, SIGNOFF PASS (flow c5842f0)
+     - +16.0
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean at sign-off
+     - 5,445.7
+   * - top_ring_fence
+     - top
+     - 2aa9cc1 (tile of c5842f0)
+     - GDS and full sign-off run (flow e3b01a4)
+     - +0.05 (sign-off, SS)
+     - 0
+     - -25.2 at SS, -26.6 at FF (sign-off)
+     - 0 (4 and 4 extra iterations)
+     - 0 router violations (second pass unbounded), no LVS short, no DRC marker beyond a stock block's
+     - 12,608.4

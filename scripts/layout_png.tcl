@@ -23,10 +23,20 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Regions" visible true
 
 # Fit about 1200 pixels along the longer side
+# AREA (x0 y0 x1 y1 in um) draws that window with its wires instead.
 set die [[ord::get_db_block] getDieArea]
-set width [ord::dbu_to_microns [$die dx]]
-set height [ord::dbu_to_microns [$die dy]]
-set longer [expr {max($width, $height)}]
-save_image -area [list 0 0 $width $height] -resolution [expr {$longer / 1200.0}] $::env(IMAGE)
+set area [list 0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area $::env(AREA)
+    if {[llength $area] != 4} {
+        puts "layout_png: AREA must be x0 y0 x1 y1, not $area"
+        exit 1
+    }
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+}
+lassign $area x0 y0 x1 y1
+set longer [expr {max($x1 - $x0, $y1 - $y0)}]
+save_image -area $area -resolution [expr {$longer / 1200.0}] $::env(IMAGE)
 puts "layout_png: wrote $::env(IMAGE)"
 exit
