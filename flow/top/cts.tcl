@@ -199,6 +199,48 @@ foreach {input branch_net} $movable {
     puts [format "cts: %s (%.1f ps after its node) on %s at %.1f ps" [[$input getInst] getName] \
         $own_delay [[lindex $node 0] getName] [lindex $node 2]]
 }
+
+# Repeat long stubs off the trunk
+# A gate or a tile's buffer may now hang on a trunk node up to 200 um away,
+# on a stub that no tree buffers. On the top of 2aa9cc1 such stubs gave the
+# result FIFO's entry clock gates 0.53 ns of slew at their clock pins at FF,
+# against the limit of 0.32 ns (runs/top_ring_fence.rst). A stub longer than
+# 40 um from the nearest pin of its node's net gets a buffer at its middle,
+# which halves each wire and quarters its delay; the balancing below then
+# counts the buffer in its branch.
+set stubs 0
+foreach {input branch_net} $movable {
+    set node_net [$input getNet]
+    set box [$input getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$node_net getITerms] {
+        if {$iterm eq $input} continue
+        set other [$iterm getBBox]
+        set ox [expr {([$other xMin] + [$other xMax]) / 2}]
+        set oy [expr {([$other yMin] + [$other yMax]) / 2}]
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $ox $oy]
+        }
+    }
+    lassign $nearest distance ox oy
+    if {$nearest eq "" || [ord::dbu_to_microns $distance] <= 40.0} continue
+    incr stubs
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] clk_stub_$stubs]
+    set stub_net [odb::dbNet_create $block clk_stub_${stubs}_out]
+    $stub_net setSigType CLOCK
+    [$buffer findITerm A] connect $node_net
+    [$buffer findITerm Y] connect $stub_net
+    $input disconnect
+    $input connect $stub_net
+    $buffer setLocation [expr {($ox + $x) / 2}] [expr {($oy + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s %.1f um from %s, buffered at the middle" [[$input getInst] getName] \
+        [ord::dbu_to_microns $distance] [$node_net getName]]
+}
+puts "cts: $stubs long stubs buffered"
 estimate_parasitics -placement
 
 # Add delay at the roots of the early branches

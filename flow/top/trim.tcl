@@ -27,13 +27,40 @@ foreach inst [$block getInsts] {
 }
 set nets_before [llength [$block getNets]]
 
+# The resizer's timing callbacks need the incremental global router open.
+global_route -start_incremental
+
+# Speed the drivers of slow clock pins
+# On the top of 2aa9cc1 sign-off found one register clock pin at 74.4 ps at
+# TT, over its limit of 60 ps, on a leaf buffer with ten pins
+# (runs/top_ring_fence.rst). Clock pins over 78 ps at SS (about 56 ps at TT)
+# get a faster driver, before setup and hold are repaired around them.
+source [file dirname [info script]]/vt_trim.tcl
+set clock_count [clock_slew_swaps 78.0]
+
 # Repair setup by flavour swaps
 # On the repaired top of d3a377c, swaps alone took the worst setup slack
-# from -485.0 to -249.7 ps in a minute (runs/top_eco_pass.rst). The
-# resizer's timing callbacks need the incremental global router open.
-global_route -start_incremental
+# from -485.0 to -249.7 ps in a minute (runs/top_eco_pass.rst).
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp
+report_worst_slack -max -digits 1
+
+# Repair slew and hold by flavour swaps
+# On the top of 2aa9cc1 the second routing pass left slew misses at 153 pins
+# (long-wire buffers) and hold misses of up to 27.6 ps at SS and FF, which
+# the ECO before it had met with 25 ps of margin on the first pass's wires
+# (runs/top_ring_fence.rst). Adding buffers here would need routing, which
+# on the routed top did not converge, so drivers of slow nets are made
+# faster and cells on short paths slower, each one flavour at a time. Slew
+# goes first, since faster drivers take hold slack. A driver is sped up only
+# with 15 ps of hold slack left, a cell slowed only with 30 ps of setup slack
+# left (a step costs a buffer about 5 to 10 ps at SS), and hold is repaired
+# to 5 ps, the margin that flat timing needs over a block alone.
+set slew_count [slew_swaps 15 3 $build_dir/reports/5_5_trim_slew.rpt]
+set hold_count [hold_swaps 5 30 2 8]
+puts "trim: $clock_count clock slew, $slew_count slew and $hold_count hold swaps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Hold the result to flavour swaps
 # Every cell must keep its name, footprint and place, and no cell or net

@@ -1,0 +1,216 @@
+# Hold and slew repair by flavour swaps on a routed database
+#
+# The three flavours of a cell share footprint, pins and wiring, and differ
+# only in their threshold implant, so a swap needs no placement and no
+# routing. SLVT is the fastest, RVT the slowest. Hold misses are mended by
+# slowing cells of the failing paths (SLVT to LVT, LVT to RVT) where their
+# setup slack allows, and slew misses by speeding the driver of the failing
+# net (RVT to LVT, LVT to SLVT) where its hold slack allows. Clock network
+# cells are left alone, since a swap there moves every arrival below it.
+
+set vt_order {SL L R}
+
+# The cell of another flavour, one step slower (1) or faster (-1), or ""
+proc flavour_step {inst step} {
+    global vt_order
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem tag]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $vt_order $tag] + $step}]
+    if {$index < 0 || $index >= [llength $vt_order]} {
+        return ""
+    }
+    set new $stem[lindex $vt_order $index]
+    if {[[ord::get_db] findMaster $new] eq "NULL" || ![llength [get_lib_cells -quiet */$new]]} {
+        return ""
+    }
+    return $new
+}
+
+# Cells of the clock network: tree and trunk buffers, clock gates, and any
+# cell that drives a clock pin
+proc clock_cell {inst} {
+    if {[regexp {^(clk_|clkbuf_|clkload|cts_)} [$inst getName]]} {
+        return 1
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst slack over the pins of a cell, setup (max) or hold (min)
+proc cell_slack {inst side} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin slack_$side]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Swap cells one step slower on hold paths that miss by more than the margin
+# Each round takes the paths that still miss (at most one a endpoint) and,
+# on each, up to per_path of its cells, the ones with the most setup slack
+# first, each only where its setup slack exceeds the reserve. Returns the
+# number of swaps.
+proc hold_swaps {margin_ps reserve_ps per_path rounds} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set path_ends [find_timing_paths -path_delay min -slack_max $margin_ps \
+            -group_path_count 100000 -endpoint_path_count 1]
+        # The paths are read out before any swap, since a swap frees them
+        set paths {}
+        foreach path_end $path_ends {
+            set outputs {}
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs [get_full_name $pin]
+                }
+            }
+            lappend paths $outputs
+        }
+        set path_count [llength $path_ends]
+        unset path_ends
+        set swapped {}
+        set blocked 0
+        foreach outputs $paths {
+            set candidates {}
+            foreach name $outputs {
+                set iterm [$block findITerm $name]
+                if {$iterm eq "NULL"} continue
+                set inst [$iterm getInst]
+                if {[dict exists $swapped [$inst getName]] || [clock_cell $inst]} continue
+                set new [flavour_step $inst 1]
+                if {$new eq ""} continue
+                set setup [cell_slack $inst max]
+                if {$setup <= $reserve_ps} continue
+                lappend candidates [list $setup $inst $new]
+            }
+            if {![llength $candidates]} {
+                incr blocked
+                continue
+            }
+            foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$per_path - 1}]] {
+                lassign $candidate setup inst new
+                replace_cell [$inst getName] $new
+                dict set swapped [$inst getName] $new
+            }
+        }
+        set count [dict size $swapped]
+        incr total $count
+        puts [format "trim: hold round %d, %d paths under %.1f ps, %d swaps, %d paths with no cell to slow, hold WNS %.1f ps, setup WNS %.1f ps" \
+            $round $path_count $margin_ps $count $blocked \
+            [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        if {!$count} break
+    }
+    return $total
+}
+
+# Pins over their slew limit, as a list of names, from report_check_types
+# written to a file
+proc slew_violators {file} {
+    set pins {}
+    report_check_types -max_slew -violators -format end > $file
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+        if {[regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "trim: unparsed slew report line: $line"
+        }
+    }
+    return $pins
+}
+
+# Swap the drivers of nets over their slew limit one step faster
+# A driver is swapped only where its hold slack exceeds the reserve, and
+# never in the clock network. The slew report of each round goes to file.
+# Returns the number of swaps.
+proc slew_swaps {reserve_ps rounds file} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [slew_violators $file]
+        set swapped {}
+        set blocked 0
+        foreach name $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                incr blocked
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL"} {
+                incr blocked
+                continue
+            }
+            set inst [$driver getInst]
+            if {[dict exists $swapped [$inst getName]]} continue
+            set new [flavour_step $inst -1]
+            if {$new eq "" || [clock_cell $inst] || [cell_slack $inst min] <= $reserve_ps} {
+                incr blocked
+                continue
+            }
+            replace_cell [$inst getName] $new
+            dict set swapped [$inst getName] $new
+        }
+        set count [dict size $swapped]
+        incr total $count
+        puts [format "trim: slew round %d, %d pins over the limit, %d drivers swapped, %d pins with no driver to speed" \
+            $round [llength $pins] $count $blocked]
+        if {!$count} break
+    }
+    return $total
+}
+
+# Swap the drivers of clock pins whose slew exceeds a limit one step faster
+# Sign-off holds register clock pins to a slew limit at TT, which the flow
+# does not load; at SS a clock pin's slew is about 1.4 times its slew at TT
+# (the tile's tree after placement: 17.0 against 12.0 ps). The swap makes the branch below
+# the driver a few ps earlier, which the setup and hold swaps after it see.
+# Returns the number of swaps.
+proc clock_slew_swaps {limit_ps} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set over 0
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "trim: no slew at [get_full_name $pin]"
+        }
+        if {$slew <= $limit_ps} continue
+        incr over
+        set iterm [$block findITerm [get_full_name $pin]]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set count 0
+    dict for {name inst} $drivers {
+        set new [flavour_step $inst -1]
+        if {$new eq ""} continue
+        replace_cell $name $new
+        incr count
+    }
+    puts [format "trim: %d clock pins over %.1f ps at SS, %d of their %d drivers swapped" $over $limit_ps \
+        $count [dict size $drivers]]
+    return $count
+}
