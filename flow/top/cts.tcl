@@ -205,9 +205,11 @@ foreach {input branch_net} $movable {
 # on a stub that no tree buffers. On the top of 2aa9cc1 such stubs gave the
 # result FIFO's entry clock gates 0.53 ns of slew at their clock pins at FF,
 # against the limit of 0.32 ns (runs/top_ring_fence.rst). A stub longer than
-# 40 um from the nearest pin of its node's net gets a buffer at its middle,
-# which halves each wire and quarters its delay; the balancing below then
-# counts the buffer in its branch.
+# 40 um from the nearest trunk buffer on its node's net gets a buffer at its
+# middle, which halves each wire and quarters its delay; the balancing below
+# then counts the buffer in its branch. Other gates and tiles' buffers on
+# the net do not count as near: measured to any pin, the result FIFO's
+# eleven gates stood near each other and none was buffered.
 set stubs 0
 foreach {input branch_net} $movable {
     set node_net [$input getNet]
@@ -216,7 +218,7 @@ foreach {input branch_net} $movable {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     foreach iterm [$node_net getITerms] {
-        if {$iterm eq $input} continue
+        if {![regexp {^clk_trunk_\d+$} [[$iterm getInst] getName]]} continue
         set other [$iterm getBBox]
         set ox [expr {([$other xMin] + [$other xMax]) / 2}]
         set oy [expr {([$other yMin] + [$other yMax]) / 2}]
@@ -237,7 +239,7 @@ foreach {input branch_net} $movable {
     $input connect $stub_net
     $buffer setLocation [expr {($ox + $x) / 2}] [expr {($oy + $y) / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s %.1f um from %s, buffered at the middle" [[$input getInst] getName] \
+    puts [format "cts: %s %.1f um from the trunk on %s, buffered at the middle" [[$input getInst] getName] \
         [ord::dbu_to_microns $distance] [$node_net getName]]
 }
 puts "cts: $stubs long stubs buffered"
