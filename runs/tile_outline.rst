@@ -97,3 +97,27 @@ rounded up to 0.432 um): 75.6 um with 8.10 um channels, against 81.216 um
 and 8.32 um. The die goes from 1,509.2 x 217.6 um to 1,419.6 x 206.8 um,
 and the hop from the broadcast root at the T7/T8 channel to a half bank at
 the T3/T4 or T11/T12 channel from 324.9 um to 302.4 um.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The tile was built again from synthesis in an empty build folder at
+``e81e348`` (``make tile``; tile inputs as at ``c5842f0``), and gave the
+same stage figures (routed setup +16.0 ps, hold +5.2 ps; detailed routing
+44 minutes beside the top's first stages, the ECO's reroute 72 violations
+down to 0 in four iterations). Its full sign-off run with ``--record``
+(``signoff run signoff/cae_tile.toml --record -j 3``, 49 minutes beside
+the top's flow) gave::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS cae_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with every figure in ``runs/signoff.csv`` unchanged (setup +16.0 ps, hold
++7.6 ps, 16.1 mW, die 9,112.5 um2). ``make checks-tile`` passed again: scan
+shift through both chains, SLVT 0.0%, and the register file table as above.
+
+The same tile then passed the release bars
+(``signoff run signoff/cae_tile.toml --release -j 2``, 95 minutes beside
+the top's routing)::
+
+    SIGNOFF PASS cae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

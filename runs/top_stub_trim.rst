@@ -1,0 +1,141 @@
+Top with buffered clock stubs and the flavour-swap trim
+=======================================================
+
+Both levels were built from synthesis in an empty build folder: the tile
+by ``make tile`` (``runs/tile_outline.rst``, same figures as before), then
+the top of the RTL of ``2aa9cc1`` by ``make top`` on the flow of
+``8fd8794``. Against the top of ``runs/top_ring_fence.rst`` the flow
+changes two things:
+
+- at the tree, a clock gate or a tile's clock buffer that the balancing
+  hangs on a trunk node more than 40 um from the nearest trunk buffer gets
+  a buffer at the middle of that stub. The result FIFO's eleven entry
+  clock gates, whose clock pins had 0.53 ns of slew at sign-off, stood
+  198 to 215 um from the trunk; 27 stubs were buffered in all (11 clock
+  gates of the result FIFO, the transposer's gate and 15 tiles' buffers).
+  A first version measured the stub to any pin of the node's net, found
+  the result FIFO's gates near each other and buffered none of them; it
+  was stopped after the tree and corrected (``8fd8794``);
+- the trim on the routed top, which swaps flavours only and keeps every
+  wire, also repairs register clock pin slew (drivers of clock pins over
+  78 ps at SS, about 56 ps at TT, made one flavour faster), net slew
+  (drivers of nets over the slew limit made faster where 15 ps of hold
+  slack stays) and hold (cells on paths under 5 ps of hold slack made one
+  flavour slower where 30 ps of setup slack stays), in
+  ``flow/top/vt_trim.tcl``.
+
+Stages
+------
+
+The flow's own reports (setup at SS, hold at SS and FF; the trim reads the
+parasitics for each corner, the other stages once for both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Top of ``runs/top_ring_fence.rst``: setup, hold (ps)
+   * - placed
+     - 52,385
+     - -5.4
+     - -0.01
+     - +7.9
+     - -5.4, +7.9
+   * - after the tree
+     - 63,354
+     - -92.7
+     - -2.0
+     - +3.8
+     - -87.8, +3.8
+   * - first global routing
+     - 63,354
+     - -132.9
+     - -10.2
+     - -73.8
+     - -150.3, -73.8
+   * - first pass (iteration 0), extracted
+     - 63,354
+     - -202.8
+     - -16.0
+     - -85.6
+     - -181.3, -74.7
+   * - after the ECO, its own view
+     - 76,361
+     - -36.5
+     - -0.27
+     - +25.0
+     - -16.5, +25.0
+   * - second global routing
+     - 76,361
+     - -114.6
+     - -0.70
+     - -14.4
+     - -89.4, -37.7
+   * - second pass, no bound, extracted
+     - 76,361
+     - -97.4
+     - -1.5
+     - -10.9
+     - -129.3, -27.6
+   * - after the trim (210 swaps), parasitics by corner
+     - 76,361
+     - +0.1
+     - 0
+     - -6.0
+     - 0.0, -27.6
+
+The tree's 74 branches came out from 832.7 to 858.7 ps after balancing
+(902.0 to 926.0 ps in the stopped first version without the result FIFO's
+stub buffers). The ECO balanced them on the first pass's parasitics from
+864.9 to 1,044.6 ps onto 905.1 ps (112 delay buffers taken off, 11 added),
+inserted 1,391 slew and capacitance buffers and 11,717 hold buffers.
+
+The second detailed routing pass, with no bound, ended by itself with no
+violation after seven iterations (104 minutes on 14 threads, beside the
+tile's release run on two cores)::
+
+    [INFO DRT-0199]   Number of violations = 20706.
+    [INFO DRT-0199]   Number of violations = 2750.
+    [INFO DRT-0199]   Number of violations = 1836.
+    [INFO DRT-0199]   Number of violations = 54.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The trim's own lines::
+
+    trim: 16 clock pins over 78.0 ps at SS, 2 of their 2 drivers swapped
+    worst slack max 0.1
+    trim: slew round 1, 127 pins over the limit, 88 drivers swapped, 33 pins with no driver to speed
+    trim: slew round 2, 83 pins over the limit, 25 drivers swapped, 58 pins with no driver to speed
+    trim: slew round 3, 79 pins over the limit, 0 drivers swapped, 79 pins with no driver to speed
+    trim: hold round 1, 131 paths under 5.0 ps, 37 swaps, 95 paths with no cell to slow, hold WNS -6.0 ps, setup WNS 0.1 ps
+    trim: hold round 2, 115 paths under 5.0 ps, 1 swaps, 114 paths with no cell to slow, hold WNS -6.0 ps, setup WNS 0.1 ps
+    trim: hold round 3, 114 paths under 5.0 ps, 0 swaps, 114 paths with no cell to slow, hold WNS -6.0 ps, setup WNS 0.1 ps
+    trim: 210 cells changed flavour, no cell added, moved or resized
+
+The finish stage, which reads the parasitics once for both corners, gives
+hold -10.9 ps; the trim's figure, with the parasitics read for each
+corner, is the one that sign-off's method matches.
+
+What the trim could not reach
+-----------------------------
+
+A read of the 40 worst hold paths after the trim (an ``openroad`` session
+on ``5_5_trim.odb`` with the second pass's parasitics for each corner):
+
+- ``result.arrived_data[52]`` to the first ring SRAM's ``wd_in[52]``,
+  -6.0 ps, through an INVx4 and a BUFx16f that are already RVT;
+- 25 paths from tile 1's ``col_data`` outputs straight into the
+  collection bank registers ``collect.bank_data[150..197]``, -5.2 to
+  0 ps, with no cell between the tile pin and the register;
+- scan paths inside the collection banks (``collect.bank_data[1706]`` to
+  ``[1721]/SI``, -1.8 ps), with at most one hold buffer, already RVT.
+
+Each needs a delay cell, that is a new cell and routing, which the trim
+does not do. The final repair ECO that would add them on the routed top
+failed in detailed routing (``runs/top_ring_fence.rst``).
