@@ -139,3 +139,43 @@ on ``5_5_trim.odb`` with the second pass's parasitics for each corner):
 Each needs a delay cell, that is a new cell and routing, which the trim
 does not do. The final repair ECO that would add them on the routed top
 failed in detailed routing (``runs/top_ring_fence.rst``).
+
+Trim corrected after the run
+----------------------------
+
+Two faults in the trim showed on this top, and ``flow/top/vt_trim.tcl``
+was corrected after the run:
+
+- it looked up cells by the timer's pin names, and the database keeps the
+  brackets of instance names escaped, so no register of a bus
+  (``collect.bank_data[1706]_reg``, ``result.arrived_data[52]_reg``) and
+  no driver named after one was ever found: launch registers were never
+  slowed, and 33 of the 127 slew pins had "no driver to speed";
+- hold misses from a tile's output straight into a top register have no
+  cell to slow. The buffers that feed only that tile's clock pin (its own
+  buffer, the delay chain below it and a stub buffer above it) are now made
+  slower one at a time while its outputs miss by more than 5 ps, its inputs
+  keep 15 ps of hold and its outputs 30 ps of setup. Tile 1's col_data
+  outputs missed into ``collect.bank_data[150..197]`` with four LVT
+  BUFx4 of about 14 ps each between the trunk and the tile pin.
+
+The corrected trim was run on a copy of this top's second-pass database
+(the stage script alone, 4 threads, outside the build folder, since the
+sign-off run read the build's final files), and its own lines were::
+
+    trim: 16 clock pins over 78.0 ps at SS, 16 of their 16 drivers swapped
+    trim: slew round 1, 127 pins over the limit, 89 drivers swapped, 8 pins with no driver to speed
+    trim: slew round 3, 78 pins over the limit, 0 drivers swapped, 78 pins with no driver to speed
+    trim: hold round 1, 130 paths under 5.0 ps, 55 swaps, 78 paths with no cell to slow, hold WNS -5.2 ps, setup WNS -1556.9 ps
+    trim: tiles\[0\].row_tile clock branch, 1 buffers slowed, outputs' hold 6.5 ps, inputs' hold 70.3 ps, outputs' setup 371.5 ps
+    trim: tiles\[14\].row_tile clock branch, 2 buffers slowed, outputs' hold 9.1 ps, inputs' hold 70.1 ps, outputs' setup 363.9 ps
+    trim: tiles\[1\].row_tile clock branch, 4 buffers slowed, outputs' hold 12.1 ps, inputs' hold 43.6 ps, outputs' setup 316.5 ps
+    trim: 250 cells changed flavour, no cell added, moved or resized
+
+and its stage report, with the parasitics read again for each corner:
+setup +0.1 ps (TNS 0), hold -1.8 ps, against -6.0 ps from the first trim.
+The setup figure of -1,556.9 ps printed inside the hold rounds is the
+timer's incremental figure after the swaps; the stage report and the
+resizer's ``report_worst_slack`` just after read +0.1 ps. The cause of the
+difference was not found. This database did not go to sign-off: the
+sign-off run below is on the first trim.

@@ -58,6 +58,8 @@ report_worst_slack -max -digits 1
 # to 5 ps, the margin that flat timing needs over a block alone.
 set slew_count [slew_swaps 15 3 $build_dir/reports/5_5_trim_slew.rpt]
 set hold_count [hold_swaps 5 30 2 8]
+# Tiles whose outputs still miss hold get a later clock
+incr hold_count [tile_branch_swaps 5 15 30 8]
 puts "trim: $clock_count clock slew, $slew_count slew and $hold_count hold swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

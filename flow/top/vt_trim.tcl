@@ -28,6 +28,20 @@ proc flavour_step {inst step} {
     return $new
 }
 
+# The database pin of a pin name as the timer gives it
+# The database keeps brackets in instance names escaped, so a name such as
+# collect.bank_data[177]_reg/D is found only with them escaped; without the
+# second lookup the first trim of 8fd8794 skipped every register of a bus
+# and every buffer named after one.
+proc db_pin {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    }
+    return $iterm
+}
+
 # Cells of the clock network: tree and trunk buffers, clock gates, and any
 # cell that drives a clock pin
 proc clock_cell {inst} {
@@ -89,7 +103,7 @@ proc hold_swaps {margin_ps reserve_ps per_path rounds} {
         foreach outputs $paths {
             set candidates {}
             foreach name $outputs {
-                set iterm [$block findITerm $name]
+                set iterm [db_pin $name]
                 if {$iterm eq "NULL"} continue
                 set inst [$iterm getInst]
                 if {[dict exists $swapped [$inst getName]] || [clock_cell $inst]} continue
@@ -149,7 +163,7 @@ proc slew_swaps {reserve_ps rounds file} {
         set swapped {}
         set blocked 0
         foreach name $pins {
-            set iterm [$block findITerm $name]
+            set iterm [db_pin $name]
             if {$iterm eq "NULL"} {
                 incr blocked
                 continue
@@ -196,7 +210,7 @@ proc clock_slew_swaps {limit_ps} {
         }
         if {$slew <= $limit_ps} continue
         incr over
-        set iterm [$block findITerm [get_full_name $pin]]
+        set iterm [sta::sta_to_db_pin $pin]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {$driver ne "NULL"} {
@@ -213,4 +227,69 @@ proc clock_slew_swaps {limit_ps} {
     puts [format "trim: %d clock pins over %.1f ps at SS, %d of their %d drivers swapped" $over $limit_ps \
         $count [dict size $drivers]]
     return $count
+}
+
+# Slow the clock branch of a tile whose outputs miss hold
+# A tile's output goes straight into a top register in places, so its hold
+# path holds no cell to slow. The buffers that feed only the tile's clock
+# pin (its own buffer, the delay chain under it and a stub buffer above it)
+# are made one flavour slower, one at a time, while the tile's outputs still
+# miss by more than the margin, its inputs keep the hold reserve and its
+# outputs the setup reserve. On the top of 8fd8794, tile 1's col_data
+# outputs missed by up to 5.2 ps into collect.bank_data with four LVT
+# buffers of about 14 ps each between the trunk and the tile (runs/top_stub_trim.rst).
+# Returns the number of swaps.
+proc tile_branch_swaps {margin_ps hold_reserve_ps setup_reserve_ps max_swaps} {
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "cae_tile"} continue
+        set name [$inst getName]
+        set tile [get_cells $name]
+        # The chain above the clock pin, nearest the tile first
+        set chain {}
+        set net [[$inst findITerm clk] getNet]
+        while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            if {![regexp {^clk_(delay|delay_tile|stub)_\d+$} [$buffer getName]]} break
+            lappend chain $buffer
+            set net [[$buffer findITerm A] getNet]
+        }
+        set swaps 0
+        while {$swaps < $max_swaps} {
+            set out_hold 1e30
+            set in_hold 1e30
+            set out_setup 1e30
+            foreach pin [get_pins -of_objects $tile] {
+                set direction [get_property $pin direction]
+                set hold [get_property $pin slack_min]
+                set setup [get_property $pin slack_max]
+                if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+                if {$direction eq "output"} {
+                    set out_hold [expr {min($out_hold, $hold)}]
+                    set out_setup [expr {min($out_setup, $setup)}]
+                } elseif {$direction eq "input" && [get_name $pin] ne "clk"} {
+                    set in_hold [expr {min($in_hold, $hold)}]
+                }
+            }
+            if {$out_hold >= $margin_ps || $in_hold <= $hold_reserve_ps || $out_setup <= $setup_reserve_ps} break
+            set done 0
+            foreach buffer $chain {
+                set new [flavour_step $buffer 1]
+                if {$new eq ""} continue
+                replace_cell [$buffer getName] $new
+                incr swaps
+                set done 1
+                break
+            }
+            if {!$done} break
+        }
+        if {$swaps} {
+            puts [format "trim: %s clock branch, %d buffers slowed, outputs' hold %.1f ps, inputs' hold %.1f ps, outputs' setup %.1f ps" \
+                $name $swaps $out_hold $in_hold $out_setup]
+        }
+        incr total $swaps
+    }
+    return $total
 }
