@@ -179,3 +179,14 @@ timer's incremental figure after the swaps; the stage report and the
 resizer's ``report_worst_slack`` just after read +0.1 ps. The cause of the
 difference was not found. This database did not go to sign-off: the
 sign-off run below is on the first trim.
+
+The trim also read the constraints before the parasitics, so that the
+port budgets counted from a register picked on placement estimates; it now
+reads them again after the routed parasitics (then the parasitics once
+more, for the loads that the constraints set). On the same copy the
+corrected trim then gave setup +0.1 ps (TNS 0), hold -1.8 ps, 218 swaps.
+On that database the flow times ``s_act_valid`` to
+``activation_input.remaining[3]_reg/D``, sign-off's worst setup path
+below, at +3.2 ps: its budget counts from 894.9 ps (sign-off 896.9 ps),
+and the data path arrives 18 ps earlier than in sign-off's report. Why the
+two differ on this path by 18 ps was not found.

@@ -8,6 +8,16 @@ set block [ord::get_db_block]
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_4_route.spef
 }
+# Port budgets count from the register whose clock arrival is nearest the
+# mean, which the constraints pick when they are read: read before the
+# parasitics, they took another register than sign-off, and the top of
+# 8fd8794 met setup at +0.1 ps here and missed by 14.8 ps at sign-off on
+# s_act_valid (runs/top_stub_trim.rst). They are read again on the routed
+# parasitics, which are then read again for the loads that they set.
+read_flow_constraints
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_4_route.spef
+}
 set_thread_count 12
 report_stage 5_5_trim_before
 
