@@ -448,3 +448,13 @@ record of each run that decided something is in this folder.
      - 0 (4 and 4 extra iterations)
      - 0 router violations (second pass unbounded), no LVS short, no DRC marker beyond a stock block's
      - 12,608.4
+   * - top_stub_trim
+     - top
+     - 2aa9cc1 (tile of c5842f0)
+     - GDS and sign-off run, read in part (flow 8fd8794 with the first trim)
+     - -14.8 (sign-off, SS)
+     - -0.05
+     - +6.0 at SS, -0.8 at TT, -6.0 at FF (sign-off)
+     - 0 (second pass unbounded, 0 violations)
+     - 0 router violations, DRC and LVS clean at sign-off
+     - not read

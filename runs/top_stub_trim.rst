@@ -190,3 +190,43 @@ On that database the flow times ``s_act_valid`` to
 below, at +3.2 ps: its budget counts from 894.9 ps (sign-off 896.9 ps),
 and the data path arrives 18 ps earlier than in sign-off's report. Why the
 two differ on this path by 18 ps was not found.
+
+Sign-off
+--------
+
+The full sign-off run with ``--record`` (12 jobs) on this top, with the
+first trim (hold -6.0 ps in the flow), was read while it ran. Its items,
+as far as they were read:
+
+- passed: lock, size, design, structure, equiv, bench, coverage, gatesim,
+  placement, rtl, mutants, crossings, drc, lvs, parasitics, corners, grid
+  and power. The LVS shorts and DRC markers beyond a stock block's of the
+  earlier tops are gone: the second pass that made this database ended by
+  itself with no router violation;
+- slack, open: setup -14.8 ps at SS (5 endpoints, TNS -50 ps), worst
+  ``s_act_valid`` to ``activation_input.remaining[3]_reg/D``, a port
+  path that the flow times at +3.2 ps (above); hold +6.0 ps at SS (met),
+  -0.8 ps at TT (1 endpoint, ``collect.bank_data[1706]`` to
+  ``collect.bank_data[1721]/SI``) and -6.0 ps at FF (30 endpoints, TNS
+  -79 ps, worst ``result.arrived_data[52]`` to the first ring SRAM's
+  ``wd_in[52]``, as the flow gave);
+- electrical, open: 79 pins over the slew limit at SS, 61 at TT and 55 at
+  FF, worst ``wire23079/A`` at 0.521 ns; of the SS pins, 31 are on hold
+  buffers, 21 on long-wire buffers and 5 on output ports. No clock gate's
+  clock pin is among them any more (the result FIFO's entry gates had
+  0.529 ns at FF on the top of ``runs/top_ring_fence.rst``).
+
+The session that ran it ended before the run did, so the items after
+power (ir, clocks, levels, goals, record and the rest) were not read, its
+verdict was not seen and ``runs/signoff.csv`` was not updated from it.
+The build folder was lost with the machine; the figures above are the
+ones read from its reports while it ran.
+
+The project's own checks on this top: the scan shift simulation passes
+through all 36 chains, the SLVT share is 5.6%, and flat timing fails as
+the block does (setup -7.9 ps at SS, TNS -18.2 ps; hold -15.8 ps at FF,
+TNS -939 ps, worst ``tiles[1]/collect_data[37]`` to
+``collect.bank_data[165]/D``, one of the tile 1 outputs that the
+corrected trim now serves by a later tile clock), with a core skew of
+42.1 ps across the tile boundary, within 100 ps. The drain table was not
+reached.
