@@ -14,40 +14,43 @@ eight 256 x 128 SRAMs.
 
 The design is **not signed off**. The tile (`cae_tile`, 67.5 x 135.0 um at
 `c5842f0`) gives **SIGNOFF PASS** in its full sign-off run with `--record`,
-its die area goal met. The top of RTL `2aa9cc1` on that tile (flow
-`e3b01a4`) meets setup at sign-off (+0.05 ps at SS), routes with no router
-violation, no LVS short and no DRC marker beyond a stock block's, and
-passes IR drop (VDD 1.56%, VSS 1.42%), equivalence, gate simulation,
-bench, coverage, mutants, crossings, placement, grid, power, levels and
-constraints. It fails hold by 25.2 ps at SS and 26.6 ps at FF (256
-endpoints at FF), slew at 153 pins and one register clock pin's slew at TT
-(74.4 ps against 60 ps); these stand in `signoff/pending`
-(`runs/top_ring_fence.rst`).
+its die area goal met. The latest top (RTL `2aa9cc1` on that tile, flow
+`8fd8794`, `runs/top_stub_trim.rst`) routes with no router violation and,
+in a sign-off run whose items were read only as far as the power item,
+passes LVS, DRC, equivalence, gate simulation, bench, coverage, mutants,
+crossings, placement, grid and power. It fails setup by 14.8 ps at SS on
+one port path, hold by 0.8 ps at TT and 6.0 ps at FF (30 endpoints at FF)
+and slew at 79 pins at SS; these stand in `signoff/pending`. The items
+after power (IR drop, clocks, levels) were not read on that run; the
+figures for them below come from the earlier top of
+`runs/top_ring_fence.rst`.
 
 ## Targets and results
 
-Figures from the final runs: the tile of `c5842f0` (RTL `2aa9cc1`, tile
+Figures from the latest runs: the tile of `c5842f0` (RTL `2aa9cc1`, tile
 unchanged since `1399c7f`) and its full sign-off run with `--record`
 (`runs/tile_outline.rst`), and the top of RTL `2aa9cc1` on the flow of
-`e3b01a4`, built against that tile, with its full sign-off run with
-`--record` (`runs/top_ring_fence.rst`). Every sign-off figure is also in
-`runs/signoff.csv`. Figures that rest on the typical-only SRAM model
-(power, IR drop, SRAM paths) are estimates.
+`8fd8794`, built against that tile, with its sign-off run read in part
+(`runs/top_stub_trim.rst`). Rows whose item that run did not reach give
+the earlier top of `runs/top_ring_fence.rst` (flow `e3b01a4`). Tile
+figures and the earlier top's are also in `runs/signoff.csv`. Figures that
+rest on the typical-only SRAM model (power, IR drop, SRAM paths) are
+estimates.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top +0.05 ps at sign-off, worst the broadcast root to the half registers | runs/tile_outline.rst, runs/top_ring_fence.rst |
-| Hold at SS and FF | 0 ps | tile +7.6 ps; top -25.2 ps at SS (1 endpoint), -26.6 ps at FF (256 endpoints, TNS -3.2 ns) | runs/tile_outline.rst, runs/top_ring_fence.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top -14.8 ps at sign-off (5 endpoints), worst the port path from `s_act_valid` | runs/tile_outline.rst, runs/top_stub_trim.rst |
+| Hold at SS and FF | 0 ps | tile +7.6 ps; top +6.0 ps at SS, -0.8 ps at TT (1 endpoint), -6.0 ps at FF (30 endpoints, TNS -79 ps) | runs/tile_outline.rst, runs/top_stub_trim.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile | bench run `drain`, table below |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,235 routed | runs/tile_outline.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 35,997 at synthesis in sign-off's count (its size check passes), 78,917 routed | runs/top_ring_fence.rst |
-| SLVT share | 28% | tile 0.0%; top 5.5% | runs/tile_outline.rst, runs/top_ring_fence.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 35,997 at synthesis in sign-off's count (its size check passes), 76,361 routed | runs/top_ring_fence.rst, runs/top_stub_trim.rst |
+| SLVT share | 28% | tile 0.0%; top 5.6% | runs/tile_outline.rst, runs/top_stub_trim.rst |
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
-| Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.56%, VSS 1.42% | runs/tile_outline.rst, runs/top_ring_fence.rst |
-| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL on hold, slew and one clock pin's slew (pending rows); routing, DRC and LVS clean | runs/tile_outline.rst, runs/top_ring_fence.rst |
+| Static IR drop | 1% tile, 2% top | tile 0.14%; earlier top VDD 1.56%, VSS 1.42% | runs/tile_outline.rst, runs/top_ring_fence.rst |
+| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: setup, hold and slew open (pending rows), routing, DRC and LVS clean, verdict of its last run not seen | runs/tile_outline.rst, runs/top_stub_trim.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
 `m_res_data` with the result FIFO empty (`scripts/drain_table.sh` on the
@@ -82,24 +85,28 @@ bars (tile 29 of 30 and 20 of 20, survivors in `runs/mutants.rst`), the
 tile as a whole (SIGNOFF PASS at 60% utilization), the hand-off views with
 their read-back (`make views`), and CI (`bash .ci/run`, eight steps),
 which passes in a fresh clone with an empty HOME at `3bf9e4b`. On the top
-of `runs/top_ring_fence.rst` the scan shift simulation passes through all
-36 chains, the SLVT share is 5.5%, the drain table gives 11 cycles for
-every tile, and flat timing gives a core skew of 56.0 ps at SS and 66.6 ps
-at FF across the tile boundary, within 100 ps.
+of `runs/top_stub_trim.rst` the scan shift simulation passes through all
+36 chains, the SLVT share is 5.6%, and flat timing gives a core skew of
+42.1 ps across the tile boundary, within 100 ps. The drain table gives 11
+cycles for every tile on the RTL of `2aa9cc1`.
 
 Open, each listed in `signoff/pending`:
 
-- the top's hold: -25.2 ps at SS (a scan path between collection bank
-  registers) and -26.6 ps at FF (256 endpoints, the AXI4-Lite command
-  registers into the command queue among them). The ECO meets hold with
-  25 ps of margin on the first pass's parasitics, and the second routing
-  pass moves it by up to 53 ps. The final repair ECO on the routed top
-  (`TOP_REPAIR=1`) failed in its detailed routing of the touched nets, so
-  no repair on the final parasitics exists yet;
-- the top's slew: 153 pins at SS (worst 0.585 ns on long-wire buffers and
-  the result FIFO's entry clock gates) and one register clock pin at TT
-  (74.4 ps against 60 ps);
-- flat timing shows the same hold misses as the top;
+- the top's setup: -14.8 ps at SS on the port path from `s_act_valid` to
+  `activation_input.remaining[3]_reg/D`, which the flow times at +3.2 ps.
+  The data path arrives 18 ps later in sign-off's timing than in the
+  flow's, and the cause has not been found;
+- the top's hold: -0.8 ps at TT (a scan path in the collection banks) and
+  -6.0 ps at FF (30 endpoints, worst `result.arrived_data[52]` into the
+  first ring SRAM). The trim, which swaps flavours only, has no cell left
+  to slow on these paths, and they need delay cells on the routed top
+  (the repair ECO, `TOP_REPAIR=1`, not yet run to the end on a top);
+- the top's slew: 79 pins at SS, 61 at TT and 55 at FF, on hold buffers,
+  long-wire buffers and output ports, none on a clock pin. The clock pin
+  slew item and IR drop were not read on that run (on the earlier top one
+  register clock pin stood at 74.4 ps at TT against 60 ps);
+- flat timing: setup -7.9 ps at SS and hold -15.8 ps at FF, the same
+  classes of miss as the top;
 - no scan lockup latches: chains that cross clock branches are repaired
   for hold by buffers only.
 
