@@ -50,8 +50,11 @@ set clock_count [clock_slew_swaps 78.0]
 
 # Repair setup by flavour swaps
 # On the repaired top of d3a377c, swaps alone took the worst setup slack
-# from -485.0 to -249.7 ps in a minute (runs/top_eco_pass.rst).
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+# from -485.0 to -249.7 ps in a minute (runs/top_eco_pass.rst). Swaps keep
+# 20 ps of margin, because the top of 8fd8794 met setup here at +0.1 ps and
+# missed by 14.8 ps at sign-off on s_act_valid, whose data path sign-off
+# timed 18 ps slower for a cause not yet found (runs/top_stub_trim.rst).
+repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp
 report_worst_slack -max -digits 1
 
