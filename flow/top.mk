@@ -103,6 +103,7 @@ TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_boun
 TOP_INPUTS_trim := $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/5_4_route.spef flow/top/trim.tcl flow/top/vt_trim.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_repair := $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/5_4_route.spef $(TOP_DIR)/hash/repair_settings flow/top/repair.tcl \
+	flow/common/eco_route.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 
