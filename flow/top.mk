@@ -53,11 +53,12 @@ endef
 # The trim ECO (5_5_trim) then repairs setup on the final parasitics by
 # flavour swaps alone, which keep every wire. The final repair ECO
 # (5_6_repair) repairs slew, capacitance, setup and hold on the trimmed
-# top's final parasitics and routes only the nets that it touched; it is off
-# by default (TOP_REPAIR=1 adds it), because on the top of 2aa9cc1 the
-# detailed router, given the 2,524 touched nets with guides of their own,
-# reported 117,054 violations at 40% of its first iteration and was stopped
-# (runs/top_ring_fence.rst). TOP_TRIM=0 finishes from 5_4_route.
+# top's final parasitics, legalizes the new cells alone and routes only the
+# nets that changed. It is off by default (TOP_REPAIR=1 adds it) until its
+# detailed routing has run to the end on a top: on the trimmed top of
+# runs/top_trim_margin.rst the router, run beside a sign-off run, was
+# killed for memory at 24.6 GB in its first iteration, so the stage must run
+# alone. TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
 TOP_REPAIR ?= 0

@@ -458,3 +458,13 @@ record of each run that decided something is in this folder.
      - 0 (second pass unbounded, 0 violations)
      - 0 router violations, DRC and LVS clean at sign-off
      - not read
+   * - top_trim_margin
+     - top
+     - 2aa9cc1 (tile of c5842f0)
+     - GDS and sign-off run of every check but drc, mutants and coverage (flow 10ade04)
+     - +20.0 (sign-off, SS)
+     - 0
+     - -1.4 at SS, +7.4 at TT, -0.7 at FF (sign-off)
+     - 0 (second pass unbounded, 0 violations)
+     - 0 router violations, LVS clean at sign-off, DRC not run
+     - 12,474.4

@@ -15,42 +15,42 @@ eight 256 x 128 SRAMs.
 The design is **not signed off**. The tile (`cae_tile`, 67.5 x 135.0 um at
 `c5842f0`) gives **SIGNOFF PASS** in its full sign-off run with `--record`,
 its die area goal met. The latest top (RTL `2aa9cc1` on that tile, flow
-`8fd8794`, `runs/top_stub_trim.rst`) routes with no router violation and,
-in a sign-off run whose items were read only as far as the power item,
-passes LVS, DRC, equivalence, gate simulation, bench, coverage, mutants,
-crossings, placement, grid and power. It fails setup by 14.8 ps at SS on
-one port path, hold by 0.8 ps at TT and 6.0 ps at FF (30 endpoints at FF)
-and slew at 79 pins at SS; these stand in `signoff/pending`. The items
-after power (IR drop, clocks, levels) were not read on that run; the
-figures for them below come from the earlier top of
-`runs/top_ring_fence.rst`.
+`10ade04`, `runs/top_trim_margin.rst`) routes with no router violation
+and meets setup in every mode and corner at sign-off (+20.0 ps at SS). In
+a sign-off run of every check but DRC, mutants and coverage it passes
+LVS, IR drop, equivalence, gate simulation, bench, crossings, placement,
+grid and power, and misses hold by 1.4 ps at SS (1 endpoint) and 0.7 ps
+at FF (3 endpoints) and slew at 90 pins at SS. These stand in
+`signoff/pending`, and need the repair ECO on the routed top, whose
+detailed routing has not yet run to the end.
 
 ## Targets and results
 
 Figures from the latest runs: the tile of `c5842f0` (RTL `2aa9cc1`, tile
 unchanged since `1399c7f`) and its full sign-off run with `--record`
-(`runs/tile_outline.rst`), and the top of RTL `2aa9cc1` on the flow of
-`8fd8794`, built against that tile, with its sign-off run read in part
-(`runs/top_stub_trim.rst`). Rows whose item that run did not reach give
-the earlier top of `runs/top_ring_fence.rst` (flow `e3b01a4`). Tile
-figures and the earlier top's are also in `runs/signoff.csv`. Figures that
-rest on the typical-only SRAM model (power, IR drop, SRAM paths) are
-estimates.
+(`runs/tile_outline.rst`, repeated with the same figures in
+`runs/top_trim_margin.rst`), and the top of RTL `2aa9cc1` on the flow of
+`10ade04`, built against that tile, with its sign-off run of every check
+but DRC, mutants and coverage (`runs/top_trim_margin.rst`). Rows whose
+item that run did not reach give the earlier top of
+`runs/top_ring_fence.rst` (flow `e3b01a4`). Tile figures and the earlier
+top's are also in `runs/signoff.csv`. Figures that rest on the
+typical-only SRAM model (power, IR drop, SRAM paths) are estimates.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top -14.8 ps at sign-off (5 endpoints), worst the port path from `s_act_valid` | runs/tile_outline.rst, runs/top_stub_trim.rst |
-| Hold at SS and FF | 0 ps | tile +7.6 ps; top +6.0 ps at SS, -0.8 ps at TT (1 endpoint), -6.0 ps at FF (30 endpoints, TNS -79 ps) | runs/tile_outline.rst, runs/top_stub_trim.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top +20.0 ps at sign-off, worst the broadcast root to the half registers | runs/tile_outline.rst, runs/top_trim_margin.rst |
+| Hold at SS and FF | 0 ps | tile +7.6 ps; top -1.4 ps at SS (1 endpoint), +7.4 ps at TT, -0.7 ps at FF (3 endpoints, TNS -0.8 ps) | runs/tile_outline.rst, runs/top_trim_margin.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile | bench run `drain`, table below |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,235 routed | runs/tile_outline.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 35,997 at synthesis in sign-off's count (its size check passes), 76,361 routed | runs/top_ring_fence.rst, runs/top_stub_trim.rst |
-| SLVT share | 28% | tile 0.0%; top 5.6% | runs/tile_outline.rst, runs/top_stub_trim.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 35,997 at synthesis in sign-off's count (its size check passes), 77,125 routed | runs/top_ring_fence.rst, runs/top_trim_margin.rst |
+| SLVT share | 28% | tile 0.0%; top 5.7% | runs/tile_outline.rst, runs/top_trim_margin.rst |
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
-| Static IR drop | 1% tile, 2% top | tile 0.14%; earlier top VDD 1.56%, VSS 1.42% | runs/tile_outline.rst, runs/top_ring_fence.rst |
-| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: setup, hold and slew open (pending rows), routing, DRC and LVS clean, verdict of its last run not seen | runs/tile_outline.rst, runs/top_stub_trim.rst |
+| Static IR drop | 1% tile, 2% top | tile 0.14%; top passes (VDD 1.56%, VSS 1.42% on the earlier top) | runs/tile_outline.rst, runs/top_trim_margin.rst, runs/top_ring_fence.rst |
+| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: hold and slew open (pending rows), routing and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_trim_margin.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
 `m_res_data` with the result FIFO empty (`scripts/drain_table.sh` on the
@@ -85,28 +85,29 @@ bars (tile 29 of 30 and 20 of 20, survivors in `runs/mutants.rst`), the
 tile as a whole (SIGNOFF PASS at 60% utilization), the hand-off views with
 their read-back (`make views`), and CI (`bash .ci/run`, eight steps),
 which passes in a fresh clone with an empty HOME at `3bf9e4b`. On the top
-of `runs/top_stub_trim.rst` the scan shift simulation passes through all
-36 chains, the SLVT share is 5.6%, and flat timing gives a core skew of
-42.1 ps across the tile boundary, within 100 ps. The drain table gives 11
-cycles for every tile on the RTL of `2aa9cc1`.
+of `runs/top_trim_margin.rst` the scan shift simulation passes through all
+36 chains and the SLVT share is 5.7%. The drain table gives 11 cycles for
+every tile on the RTL of `2aa9cc1`.
 
 Open, each listed in `signoff/pending`:
 
-- the top's setup: -14.8 ps at SS on the port path from `s_act_valid` to
-  `activation_input.remaining[3]_reg/D`, which the flow times at +3.2 ps.
-  The data path arrives 18 ps later in sign-off's timing than in the
-  flow's, and the cause has not been found;
-- the top's hold: -0.8 ps at TT (a scan path in the collection banks) and
-  -6.0 ps at FF (30 endpoints, worst `result.arrived_data[52]` into the
-  first ring SRAM). The trim, which swaps flavours only, has no cell left
-  to slow on these paths, and they need delay cells on the routed top
-  (the repair ECO, `TOP_REPAIR=1`, not yet run to the end on a top);
-- the top's slew: 79 pins at SS, 61 at TT and 55 at FF, on hold buffers,
-  long-wire buffers and output ports, none on a clock pin. The clock pin
-  slew item and IR drop were not read on that run (on the earlier top one
-  register clock pin stood at 74.4 ps at TT against 60 ps);
-- flat timing: setup -7.9 ps at SS and hold -15.8 ps at FF, the same
-  classes of miss as the top;
+- the top's hold: -1.4 ps at SS (`sequencer.idle_toggle_reg` to
+  `registers.idle_seen_reg`) and -0.7 ps at FF (3 endpoints, scan paths
+  in the result FIFO). The trim, which swaps flavours only, has no cell
+  left to slow on these paths; they need delay cells on the routed top;
+- the top's slew: 90 pins at SS, 61 at TT and 58 at FF, on hold buffers,
+  long-wire buffers and output buffers, and at TT the input of the
+  `axi_clk` root buffer (0.321 ns against 0.32 ns);
+- the repair ECO that adds those cells (`TOP_REPAIR=1`) places them and
+  routes them globally, but its detailed routing needs about 25 GB and has
+  not yet run to the end on a top;
+- flat timing: hold -1.4 ps at SS and -14.3 ps at FF, worst the port path
+  `drain_tile[3]` to `drain.request_tile[3]_reg`, which the block's own
+  timing meets; the core skew across the tile boundary is 83.4 ps, within
+  100 ps;
+- the top's clock pin slew item was last passed on no run: on the earlier
+  top of `runs/top_ring_fence.rst` one register clock pin stood at
+  74.4 ps at TT against 60 ps;
 - no scan lockup latches: chains that cross clock branches are repaired
   for hold by buffers only.
 
@@ -132,7 +133,7 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make tile-abstract` then `make top TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top against the globally routed tile's abstract, while the tile is routed in detail; its finish stage needs the tile's final GDS |
 | `make top` | the top from RTL to GDS: a first routing pass bounded at iteration 0 (`TOP_ROUTE1_END_ITER`), the repair ECO, a second pass with no bound (`TOP_ROUTE2_END_ITER` empty), the trim (setup, clock pin slew, net slew and hold repaired by flavour swaps, which keep every wire) and the finish stage (`top-route`, `top-eco`, `top-reroute`, `top-trim`, `top-finish`); about 2 h 20 min from scan insertion |
 | `make top TOP_ECO_PASS=0` | one routing pass, finished from `5_route`, with no repair after the tree |
-| `make top TOP_REPAIR=1` | adds the final repair ECO on the routed top (`top-repair`) between the trim and the finish stage; its routing of the touched nets failed on its one run (`runs/top_ring_fence.rst`) |
+| `make top TOP_REPAIR=1` | adds the final repair ECO on the routed top (`top-repair`) between the trim and the finish stage: new cells legalized alone, only the changed nets routed; its detailed routing needs about 25 GB and has not yet run to the end on a top (`runs/top_trim_margin.rst`) |
 | `make probe-congestion-top` | a short global routing of the clocked top, to judge placement changes |
 | `make views` | the hand-off views of both levels into `build/handoff/`, each read back first (`VIEWS_GIVEN=1` takes the final databases as they are) |
 | `make signoff` | both levels to GDS, their views, `signoff run` and the own checks |
