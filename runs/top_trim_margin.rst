@@ -130,8 +130,8 @@ the earlier full runs, whose mutant and coverage items passed, and DRC is
 left to the run in which the rest passes. Items:
 
 - passed: lock, size, design, structure, equiv, bench, placement, rtl,
-  gatesim, grid, crossings, power, lvs, macros, ir, parasitics and
-  corners;
+  gatesim, grid, crossings, power, lvs, macros, ir, parasitics,
+  corners, constrained, exceptions and sdc;
 - slack, open: setup is met in every mode and corner, worst +20.0 ps at
   SS (``broadcast.root_data[107]`` to ``broadcast.half_data[107]``). The
   port path from ``s_act_valid`` ends at ``activation_input.credits[1]``
@@ -148,7 +148,12 @@ left to the run in which the rest passes. Items:
   FF, worst ``wire23244/A`` at 0.524 ns against 0.32 ns. At SS 26 are on
   hold buffers, 25 on long-wire buffers and 13 on output buffers; at TT
   the root buffer of ``axi_clk`` (``clkbuf_0_axi_clk/A``) is over by
-  1.5 ps. Capacitance passes.
+  1.5 ps. Capacitance passes;
+- clocks, open: one register clock pin over the 60 ps slew limit at TT,
+  ``input_memory.row_valid_delay[2]_reg/CLK`` at 68.8 ps (74.4 ps on the
+  top of ``runs/top_ring_fence.rst``), which the trim's rule (a faster
+  driver for clock pins over 78 ps at SS) did not bring under. Whether
+  its driver was among the 14 swapped was not read. Port skew passes;
 
 Against the top of ``runs/top_stub_trim.rst``:
 

@@ -20,7 +20,8 @@ and meets setup in every mode and corner at sign-off (+20.0 ps at SS). In
 a sign-off run of every check but DRC, mutants and coverage it passes
 LVS, IR drop, equivalence, gate simulation, bench, crossings, placement,
 grid and power, and misses hold by 1.4 ps at SS (1 endpoint) and 0.7 ps
-at FF (3 endpoints) and slew at 90 pins at SS. These stand in
+at FF (3 endpoints), slew at 90 pins at SS and one register clock
+pin's slew at TT (68.8 ps against 60 ps). These stand in
 `signoff/pending`, and need the repair ECO on the routed top, whose
 detailed routing has not yet run to the end.
 
@@ -84,7 +85,7 @@ run with an operation in flight at a core reset), coverage and the mutant
 bars (tile 29 of 30 and 20 of 20, survivors in `runs/mutants.rst`), the
 tile as a whole (SIGNOFF PASS at 60% utilization), the hand-off views with
 their read-back (`make views`), and CI (`bash .ci/run`, eight steps),
-which passes in a fresh clone with an empty HOME at `3bf9e4b`. On the top
+which passes in a fresh clone with an empty HOME at `1063c71`. On the top
 of `runs/top_trim_margin.rst` the scan shift simulation passes through all
 36 chains and the SLVT share is 5.7%. The drain table gives 11 cycles for
 every tile on the RTL of `2aa9cc1`.
@@ -105,9 +106,9 @@ Open, each listed in `signoff/pending`:
   `drain_tile[3]` to `drain.request_tile[3]_reg`, which the block's own
   timing meets; the core skew across the tile boundary is 83.4 ps, within
   100 ps;
-- the top's clock pin slew item was last passed on no run: on the earlier
-  top of `runs/top_ring_fence.rst` one register clock pin stood at
-  74.4 ps at TT against 60 ps;
+- the top's clock pin slew: one register clock pin at 68.8 ps at TT
+  against 60 ps (`input_memory.row_valid_delay[2]_reg`), which the
+  trim's rule for slow clock pins did not bring under;
 - no scan lockup latches: chains that cross clock branches are repaired
   for hold by buffers only.
 
