@@ -131,7 +131,8 @@ left to the run in which the rest passes. Items:
 
 - passed: lock, size, design, structure, equiv, bench, placement, rtl,
   gatesim, grid, crossings, power, lvs, macros, ir, parasitics,
-  corners, constrained, exceptions and sdc;
+  corners, constrained, exceptions, sdc, routing (no open or short, the
+  technology LEF's rules hold), levels and goals;
 - slack, open: setup is met in every mode and corner, worst +20.0 ps at
   SS (``broadcast.root_data[107]`` to ``broadcast.half_data[107]``). The
   port path from ``s_act_valid`` ends at ``activation_input.credits[1]``
@@ -154,6 +155,13 @@ left to the run in which the rest passes. Items:
   top of ``runs/top_ring_fence.rst``), which the trim's rule (a faster
   driver for clock pins over 78 ps at SS) did not bring under. Whether
   its driver was among the 14 swapped was not read. Port skew passes;
+
+The verdict line::
+
+    SIGNOFF PARTIAL cae_top (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: antenna; not run: coverage, mutants, frozen, drc, rebuilt, faults, record
+
+The run took 1 h 56 min on 6 jobs, power (44 minutes) and the routing
+check (the rest after the timing items) being the longest items.
 
 Against the top of ``runs/top_stub_trim.rst``:
 

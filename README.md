@@ -18,8 +18,8 @@ its die area goal met. The latest top (RTL `2aa9cc1` on that tile, flow
 `10ade04`, `runs/top_trim_margin.rst`) routes with no router violation
 and meets setup in every mode and corner at sign-off (+20.0 ps at SS). In
 a sign-off run of every check but DRC, mutants and coverage it passes
-LVS, IR drop, equivalence, gate simulation, bench, crossings, placement,
-grid and power, and misses hold by 1.4 ps at SS (1 endpoint) and 0.7 ps
+routing, LVS, IR drop, equivalence, gate simulation, bench, crossings,
+placement, grid, power, levels and goals, and misses hold by 1.4 ps at SS (1 endpoint) and 0.7 ps
 at FF (3 endpoints), slew at 90 pins at SS and one register clock
 pin's slew at TT (68.8 ps against 60 ps). These stand in
 `signoff/pending`, and need the repair ECO on the routed top, whose
@@ -51,7 +51,7 @@ typical-only SRAM model (power, IR drop, SRAM paths) are estimates.
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
 | Static IR drop | 1% tile, 2% top | tile 0.14%; top passes (VDD 1.56%, VSS 1.42% on the earlier top) | runs/tile_outline.rst, runs/top_trim_margin.rst, runs/top_ring_fence.rst |
-| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: hold and slew open (pending rows), routing and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_trim_margin.rst |
+| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: hold, slew and one clock pin's slew open (pending rows), routing and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_trim_margin.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
 `m_res_data` with the result FIFO empty (`scripts/drain_table.sh` on the
