@@ -56,9 +56,9 @@ endef
 # top's final parasitics, legalizes the new cells alone and routes only the
 # nets that changed. It is off by default (TOP_REPAIR=1 adds it) until its
 # detailed routing has run to the end on a top: on the trimmed top of
-# runs/top_trim_margin.rst the router, run beside a sign-off run, was
-# killed for memory at 24.6 GB in its first iteration, so the stage must run
-# alone. TOP_TRIM=0 finishes from 5_4_route.
+# runs/top_trim_margin.rst its first iteration left 3,135 violations in
+# 20 minutes with a peak of 28 GB, so the stage must run alone.
+# TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
 TOP_REPAIR ?= 0

@@ -230,5 +230,18 @@ the whole top, and it needs about 25 GB. The first run, beside the
 sign-off run and flat timing, was killed by the kernel for memory in its
 first iteration (24.6 GB, 20% of the iteration after 5 minutes). A second
 run was stopped by hand in the same place, because the sign-off process
-itself then held 17 GB. The stage must run alone on the machine; what it
-gives on the top is still open.
+itself then held 17 GB. A third run, alone on the machine with 14
+threads after the sign-off run had ended, got through the first
+iteration::
+
+    [INFO DRT-0199]   Number of violations = 3135.
+    [INFO DRT-0267] cpu time = 04:00:37, elapsed time = 00:19:33, memory = 23746.03 (MB), peak = 28148.03 (MB)
+
+So the 278 nets leave 3,135 violations after the first iteration, where
+the second routing pass of the whole top left 20,695, and the first
+iteration takes about as long as that pass's (19.5 against 19 minutes).
+The new cells stand among routed wires, and the router has to move the
+wires around them. The run was still in its second iteration when the
+session's results were written, so whether the stage ends with no
+violation, and its timing on extracted parasitics, are still open. The
+peak of 28 GB leaves no room for another large job beside it.

@@ -100,8 +100,9 @@ Open, each listed in `signoff/pending`:
   long-wire buffers and output buffers, and at TT the input of the
   `axi_clk` root buffer (0.321 ns against 0.32 ns);
 - the repair ECO that adds those cells (`TOP_REPAIR=1`) places them and
-  routes them globally, but its detailed routing needs about 25 GB and has
-  not yet run to the end on a top;
+  routes them globally, but its detailed routing has not yet run to the
+  end on a top: its first iteration left 3,135 violations in 20 minutes
+  with a peak of 28 GB;
 - flat timing: hold -1.4 ps at SS and -14.3 ps at FF, worst the port path
   `drain_tile[3]` to `drain.request_tile[3]_reg`, which the block's own
   timing meets; the core skew across the tile boundary is 83.4 ps, within
@@ -134,7 +135,7 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make tile-abstract` then `make top TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top against the globally routed tile's abstract, while the tile is routed in detail; its finish stage needs the tile's final GDS |
 | `make top` | the top from RTL to GDS: a first routing pass bounded at iteration 0 (`TOP_ROUTE1_END_ITER`), the repair ECO, a second pass with no bound (`TOP_ROUTE2_END_ITER` empty), the trim (setup, clock pin slew, net slew and hold repaired by flavour swaps, which keep every wire) and the finish stage (`top-route`, `top-eco`, `top-reroute`, `top-trim`, `top-finish`); about 2 h 20 min from scan insertion |
 | `make top TOP_ECO_PASS=0` | one routing pass, finished from `5_route`, with no repair after the tree |
-| `make top TOP_REPAIR=1` | adds the final repair ECO on the routed top (`top-repair`) between the trim and the finish stage: new cells legalized alone, only the changed nets routed; its detailed routing needs about 25 GB and has not yet run to the end on a top (`runs/top_trim_margin.rst`) |
+| `make top TOP_REPAIR=1` | adds the final repair ECO on the routed top (`top-repair`) between the trim and the finish stage: new cells legalized alone, only the changed nets routed; its detailed routing peaks at 28 GB and has not yet run to the end on a top (`runs/top_trim_margin.rst`) |
 | `make probe-congestion-top` | a short global routing of the clocked top, to judge placement changes |
 | `make views` | the hand-off views of both levels into `build/handoff/`, each read back first (`VIEWS_GIVEN=1` takes the final databases as they are) |
 | `make signoff` | both levels to GDS, their views, `signoff run` and the own checks |
