@@ -250,6 +250,12 @@ still owed activation beats (the beats of a LOAD, the scale beats of PROJ,
 PROJK and CONV, and the bias beats of POS and CONTENT) and the buffer behind
 the port has room. Activation beats offered between commands wait.
 
+Offer the two input streams independently. The engine holds at most two
+activation beats and seven weight beats ahead of their use, so a source that
+waits for one stream to move before it offers the other can stall the engine.
+POS, for example, takes only two of its four bias beats before its first
+weight beat.
+
 Each command takes its beats in the fixed order given below. A stream may
 stall at any point: the sequencer issues an operation only when its beats are
 held, so a stall delays the results and never changes them.
@@ -264,7 +270,10 @@ their requests.
 
 ``drain_ready`` is high only when the output buffers hold a complete result
 group (every tile's vector written), the result FIFO has room for every beat
-already in flight plus this one, and the core is out of reset.
+already in flight plus this one, and the core is out of reset. It falls
+once every tile of the group has been drained, and rises again when the next
+group is complete. ``drain_valid`` may fall before it is accepted. Only
+accepted requests return beats.
 
 The drain request register loads at the edge that accepts the request, and
 ``m_res_data`` loads ten rising edges of ``clk`` later, when the result FIFO
@@ -306,7 +315,9 @@ The registers are 32 bits wide, on ``axi_clk``. Addresses not listed read
 zero and ignore writes, with an OKAY response. The slave accepts one write and
 one read at a time, and the write address and data may arrive in either
 order. When a write and a read of one register are accepted in the same cycle
-of ``axi_clk``, the read returns the value from before the write.
+of ``axi_clk``, the read returns the value from before the write. A read
+accepted in a later cycle than the write returns the new value, even before
+the write's response.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +336,7 @@ of ``axi_clk``, the read returns the value from before the write.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``irq_en``: ``irq`` follows ``IRQ``
+     - bit 0 ``irq_en``: ``irq`` follows ``IRQ``; bits 31:1 read 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -339,7 +350,9 @@ of ``axi_clk``, the read returns the value from before the write.
      - RW1C
      - 0
      - bit 0 done: set when the sequencer becomes idle with an empty queue;
-       bit 1 overflow: a command was pushed into a full queue and dropped
+       bit 1 overflow: a command was pushed into a full queue and dropped.
+       A core reset does not set done. When a completion and a write that
+       clears done fall in one ``axi_clk`` cycle, done stays set.
    * - 0x010
      - ``CMD0``
      - RW
@@ -355,14 +368,17 @@ of ``axi_clk``, the read returns the value from before the write.
      - RW
      - 0
      - command word 2; a write pushes ``{CMD2, CMD1, CMD0}`` into the
-       command queue, which holds four commands besides the one running
+       command queue, which holds four commands besides the one running.
+       A write refused with SLVERR still writes CMD2.
    * - 0x01C
      - ``DONE``
      - RO
      - 0
-     - bits 15:0 commands completed, wrapping
+     - bits 15:0 commands completed, wrapping; cleared by ``rst_n``, kept
+       by ``axi_rst_n``
 
-``irq`` is ``irq_en`` AND (``IRQ`` bit 0 OR bit 1).
+``irq`` is ``irq_en`` AND (``IRQ`` bit 0 OR bit 1). It follows ``CTRL`` and
+``IRQ`` one ``axi_clk`` cycle after they change.
 
 Commands
 --------
@@ -534,7 +550,9 @@ PROJ
     command (0 for *g0*) goes into register file entry ``entry + k`` (mod 8)
     of every tile. With ``dest`` 2 tile *t*'s vector is written back into
     word 16*g* + *t* of the current value ring slot. A 256 x 256 projection
-    (16 groups, *N* = 256) takes 4,096 cycles when both streams keep up.
+    (16 groups, *N* = 256) takes 4,096 cycles when both streams keep up. Its
+    4,096 weight beats are taken one a cycle, and the command completes 53
+    cycles after the last beat.
 
 PROJK
     As PROJ with the operands exchanged: lane *l* of tile *t* accumulates
@@ -557,17 +575,22 @@ CONTENT
     entries ``e0`` (low) and ``e1`` (high) at offset ``(t + foff) mod 16``,
     lane *l* accumulates ``K[16jb+l][64h+d] * (Q[t][d] + u[d])`` over
     *d* = 0 .. 63, and the combined scores
-    ``sat8(rq(S) + funnel[l])`` go into ``entry`` and into the softmax.
+    ``sat8(rq(S) + funnel[l])`` go into ``entry`` and into the softmax. At
+    most three CONTENT commands may accumulate between clears, because the
+    sum holds 21 bits.
 
 SMAX
     Computes the reciprocal, then replaces each valid key block's scores
     (entry ``e0``, ``e1`` or ``e2`` for key block 0, 1 or 2) by its
-    probabilities.
+    probabilities. The entries of the valid key blocks must differ, and each
+    must hold the scores of its CONTENT since the last clear. Otherwise the
+    probabilities are undefined.
 
 WSUM
     For each valid key block *jb*, and frame *f* = 0 .. 15 of it, lane *l*
     accumulates ``V[16jb+f][64h+16db+l] * p[t][16jb+f]``, where the
-    probability is byte *f* of the block's entry. The requantized vector
+    probability is byte *f* of the block's entry and *db* is ``index``
+    mod 4. The requantized vector
     (``scale``, ``shift``) is held in the output buffers for drains. With no
     valid key block the command is skipped.
 
@@ -595,6 +618,9 @@ CONTENT whose ``index`` is above 2, is skipped.
 
 Group numbers ``g0 + k`` wrap at 16, register file entries ``entry + k`` and
 query entries ``qbase + k`` wrap at 8, and chunk word addresses wrap at 256.
+A command reads its register file operands before it writes its entry, and
+PROJ with ``dest`` 1 writes its groups in order, so a later group overwrites
+an earlier one in the same entry.
 CONV and HCOPY ignore ``base``. SMAX with no valid key block does nothing,
 and SMAX or WSUM on a softmax that has accumulated nothing since it was
 cleared gives undefined probabilities.
@@ -613,7 +639,9 @@ Resets
        FIFO, result FIFO and beats in flight are emptied, the valid ring and
        history frames and the slot go to 0, every tile resets and its softmax
        is left cleared. SRAM contents, register files and output buffers are
-       kept. ``s_act_ready``, ``s_wgt_ready``, ``drain_ready`` and
+       kept, and ``DONE`` clears. The output buffers keep their vectors, but
+       no drain is accepted until a command completes a new result group.
+       ``s_act_ready``, ``s_wgt_ready``, ``drain_ready`` and
        ``m_res_valid`` are low from the assertion. ``s_axi_awready``,
        ``s_axi_wready`` and ``s_axi_arready`` are low too, so no register
        access is accepted while the sequencer is in reset; an access whose

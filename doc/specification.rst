@@ -50,12 +50,13 @@ write-back).
      - ``bc_data`` byte *l*: W[i][16g+l], a weight beat
      - ``sc_data``: X[t][i], byte *t* of chunk word *i*
      - Y[t][16g+l]
-     - *N* per group, 4,096 for 256 x 256
+     - max(*N*, 48) per group held for drains, max(*N*, 24) per group
+       written back; 4,096 for 256 x 256
    * - Projection, channel-major (K)
      - ``bc_data`` byte *l*: X[l][i], chunk word *i*
      - ``sc_data``: W[i][16g+t], byte *t* of a weight beat
      - K[l][16g+t], a key-ring word
-     - *N* per group
+     - max(*N*, 24) per group
    * - Position scores
      - ``bc_data`` byte *l*: P[16b+l][d], a weight beat
      - Q[t][d] from the register file plus bias v[d] on ``sc_data``
@@ -75,7 +76,15 @@ write-back).
      - chain register byte *l*: x[t-k][16g+l]
      - ``bc_data`` byte *l*: w[k][16g+l], a weight beat
      - y[t][16g+l]
-     - 31 per group (16 fill, 15 taps)
+     - 48 per group (31 of them 16 fill and 15 taps)
+
+A group that is held in the output buffers for drains comes at most every 48
+cycles, even with a drain offered every cycle, because its ``snap`` waits for
+the last drain of the previous group, and the group is complete 33 cycles
+after that drain. Sixteen such groups therefore take 768 cycles. A group that
+is written back (PROJK, and PROJ with ``dest`` 2) takes max(*N*, 24) cycles.
+The run record *Interface timing of held and written-back groups* gives the
+measured periods.
 
 The B operand is 9 bits wide because a UINT8 probability and the sum of a
 query byte and a bias byte do not fit in INT8.
@@ -113,7 +122,9 @@ Exponent
 
 Online softmax
     Each tile keeps a running maximum ``m`` (INT8), a running sum ``s``
-    (unsigned, 21 bits used) and an empty flag. Clearing sets the flag.
+    (unsigned, 21 bits) and an empty flag. Clearing sets the flag. Sixteen
+    equal scores add 2^19 to the sum, so at most three CONTENT commands may
+    accumulate between clears.
     Accumulating a vector ``x[0..15]`` with block maximum ``bm`` gives, when
     empty, ``m' = bm`` and ``s' = sum E(m' - x[l])``; otherwise
     ``m' = max(m, bm)`` and

@@ -306,7 +306,7 @@ class Engine:
         acc = np.zeros((TILES, LANES), dtype=np.int64)
         for jb in blocks:
             p = unsigned(self.rf[:, (c.e0, c.e1, c.e2)[jb]])
-            values = signed(self.value_ring[self.key_slot(jb), 16 * (4 * c.head + c.index) + np.arange(16)])
+            values = signed(self.value_ring[self.key_slot(jb), 16 * (4 * c.head + c.index % 4) + np.arange(16)])
             acc += p @ values
         self.write_output(requantize(acc, c.scale, c.shift), results)
 
