@@ -121,3 +121,24 @@ The same tile then passed the release bars
 the top's routing)::
 
     SIGNOFF PASS cae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Floorplan check of the placed tile
+----------------------------------
+
+The floorplan and scan target script (``scripts/check_floorplan.tcl``, run
+in CI on the globally placed tile) held the placed tile to 60% of its core
+with 10 points either way. Its reason was a growth of about 15% after
+placement, while the outline's own derivation allows 4%, so the 72.9 x
+145.8 um outline above would have passed it. The script now holds the placed
+cells to 60 / 1.04 = 57.7% of the die, within 2 points. On the tile's
+globally placed database of this session (RTL ``2aa9cc1``, flow as at
+``108ffe6``), and on a copy whose die alone was widened to 72.9 x 145.8 um
+(``$block setDieArea``), it gave::
+
+    check: pass utilization, cells 57.2% of the 9112.5 um2 die, 60.0% of 8679.8 um2 free core
+
+    check: FAIL utilization
+    check:   cells fill 49.0% of the 10628.8 um2 die, outside 55.7% to 59.7%
+
+The widened copy also failed the pin-side check, since its pins no longer
+lie on the die edges.

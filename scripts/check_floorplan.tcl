@@ -107,11 +107,15 @@ foreach inst [concat $tiles $srams $cells] {
 verdict "every instance is placed" $problems ", [llength $cells] cells"
 
 # Utilization
-# The tile is sized for 60% after the clock tree and repair, which add about
-# 15% of cell area after placement, so a placed tile is held to 60% with a
-# tolerance of 10 points either way. The top's free area is reported only.
+# The tile's die is sized to hold the routed cells at 60%, and the clock tree
+# and repair add 4% of cell area after placement, so the placed cells must
+# fill 60 / 1.04 = 57.7% of the die. The 2-point tolerance covers the
+# buffers that global placement removes, about 1.5% of cell area. The top's
+# free area is reported only.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set die_box [$block getDieArea]
+set die_area [expr {[um [$die_box dx]] * [um [$die_box dy]]}]
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -123,11 +127,13 @@ foreach inst [concat $tiles $srams] {
     set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set die_fill [expr {100.0 * $cell_area / $die_area}]
 set problems {}
-if {$design eq "cae_tile" && abs($utilization - 60.0) > 10.0} {
-    lappend problems [format "utilization %.1f%% is outside 50%% to 70%%" $utilization]
+if {$design eq "cae_tile" && abs($die_fill - 60.0 / 1.04) > 2.0} {
+    lappend problems [format "cells fill %.1f%% of the %.1f um2 die, outside 55.7%% to 59.7%%" $die_fill $die_area]
 }
-verdict "utilization" $problems [format ", %.1f%% of %.1f um2 free core" $utilization [expr {$core_area - $macro_area}]]
+verdict "utilization" $problems [format ", cells %.1f%% of the %.1f um2 die, %.1f%% of %.1f um2 free core" \
+    $die_fill $die_area $utilization [expr {$core_area - $macro_area}]]
 
 # Keep-outs
 # No cell may lie within the 2.16 um halo of a macro or in a channel
