@@ -6,7 +6,7 @@ THREADS ?= 4
 RTL := $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
 BENCH_RUNS := workload attention convolution first_chunks stalls axi resets drain rfload writeback
 
-.PHONY: all cases bench xcheck ci signoff clean power-sources
+.PHONY: all cases bench bench-skew xcheck ci signoff clean power-sources
 
 all: tile top
 
@@ -28,6 +28,28 @@ bench: $(BUILD)/bench/Vcae_tb
 		echo "bench $$run: $${verdict:-no verdict}"; \
 		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
+
+# RFLOAD across a core reset whose stages assert at different times, on the bench's reset flop
+# model. A pattern fails when its log shows no delayed stage.
+SKEW_east := +reset_skew=east_branch_reset:40,writeback_reset:40,rings_reset:40,drain_reset:40,result_reset:40
+SKEW_west := +reset_skew=west_branch_reset:40,weight_input_reset:40,activation_input_reset:40,chunk_load_reset:40,input_memory_reset:40
+SKEW_sequencer := +reset_skew=sequencer_reset:40,weight_fifo_reset:40
+SKEW_root := +reset_skew=broadcast_reset:40
+SKEW_seed1 := +reset_skew_seed=1 +reset_skew_max=60
+SKEW_seed2 := +reset_skew_seed=2 +reset_skew_max=60
+SKEW_seed3 := +reset_skew_seed=3 +reset_skew_max=60
+SKEW_seed4 := +reset_skew_seed=4 +reset_skew_max=60
+SKEW_PATTERNS := east west sequencer root seed1 seed2 seed3 seed4
+
+bench-skew: $(BUILD)/bench/Vcae_tb
+	@failed=0; $(foreach pattern,$(SKEW_PATTERNS), \
+		log=$(BUILD)/bench/skew_$(pattern).log; \
+		$(BUILD)/bench/Vcae_tb +test=reset_skew +period_ns=0.941 $(SKEW_$(pattern)) > $$log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+		grep -q '^reset skew: ' $$log || verdict="BENCH FAIL: no reset stage delayed"; \
+		echo "bench-skew $(pattern): $${verdict:-no verdict}, $$(grep -c '^reset skew: ' $$log) stages delayed"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1));) \
+	[ $$failed -eq 0 ]
 
 # Four-state check of the control outputs after reset
 xcheck:

@@ -649,21 +649,27 @@ Resets
        write completed during the reset pushes nothing. ``CTRL``, ``IRQ`` and
        ``CMD0`` to ``CMD2`` keep their values.
    * - ``rst_n`` asserted while a command runs
-     - The sequencer and the broadcast network drop the operations that
-       they hold, and the tiles carry out every operation that has reached
-       their inputs, because a tile's ``rst`` rises three rising edges of
-       ``clk`` after the assertion. An RFLOAD therefore writes its whole
-       entry or leaves it unchanged. If it waits for its weight beat, the
-       entry is written when ``rst_n`` is asserted after the eleventh rising
+     - The sequencer drops the operations that it holds, and the broadcast
+       network drops the one entering its root register. Every operation
+       already in the network reaches the tiles and is carried out, because
+       a tile's ``rst`` travels with the operations and rises three rising
+       edges of ``clk`` after the assertion. An RFLOAD therefore writes its
+       whole entry or leaves it unchanged. If it waits for its weight beat,
+       the entry is written when ``rst_n`` is asserted after the ninth rising
        edge of ``clk`` that follows the edge accepting the beat, and keeps
        its old value when ``rst_n`` is asserted earlier. Any other register
        file entry or SRAM word that the command would have written is
        unknown afterwards.
    * - ``axi_rst_n`` low, ``rst_n`` high
      - The AXI4-Lite slave and its registers reset: ``CTRL``, ``IRQ`` and
-       ``CMD0`` to ``CMD2`` clear, any access in progress is abandoned and
-       ``irq`` is low. The core domain runs on: queued commands complete and
-       the streams keep moving. No command is pushed by the reset.
+       ``CMD0`` to ``CMD2`` clear, and any access in progress is abandoned.
+       ``irq``, ``s_axi_bvalid``, ``s_axi_rvalid`` and the three readies are
+       low from the assertion. ``DONE`` keeps its count. The core domain runs
+       on: queued commands complete and the streams keep moving. No command
+       is pushed by the reset. A CMD2 write pushes its command if
+       ``axi_rst_n`` is asserted after the edge of ``axi_clk`` that follows
+       the acceptance of its address and data, and pushes nothing if the
+       reset is asserted before that edge.
    * - Release
      - A reset is released through its two-stage synchronizer, and the
        core reset through two more levels of distribution stages (see the

@@ -379,9 +379,10 @@ snapshot, while the next group's scales fill the other bank.
 Reset
 ~~~~~
 
-``rst`` is synchronous and active high, and reaches every tile through the
-broadcast stages. It clears the operation registers, ``col_valid``,
-``col_data``, ``chain_out_valid``, the scale pointers and bank select, the
+``rst`` is synchronous and active high, and reaches every tile with the
+operations through the broadcast network. It clears the operation registers,
+``col_valid``, ``col_data``, ``chain_out_valid``, the scale pointers and bank
+select, the
 requantizer and probability sequencers, and sets the softmax empty flag. The
 register file, accumulators, snapshot, scale entries and chain data are not
 reset, because no result depends on their contents before they are written.
@@ -549,13 +550,20 @@ and releases one ``clk`` edge after the level before it. The first level has
 three branch stages, loaded from the synchronizer: one at the spine centre and
 one in each half of the spine, about halfway between the centre and that end.
 The second level has one stage beside each unit of the core domain, loaded
-from the branch stage of its part of the spine. The broadcast network has
-three, one at its root and one for the half and quarter banks of each half of
-the spine. Every unit (and, through the
-broadcast stages, every tile) therefore leaves reset on the same edge, the
+from the branch stage of its part of the spine. The broadcast network has one,
+at its root. Every unit therefore leaves reset on the same edge, the
 fourth ``clk`` edge after the release of ``rst_n`` and two edges after the
 synchronizer. No release path crosses more than about a quarter of the die in
 one cycle, and only a unit's own stage fans out to its flops.
+
+The root registers its reset with each operation, the half and quarter banks
+pass it on with the operation, and the quarter banks clear their valid bits
+from it, not from a stage of their own. Whether an assertion drops an operation is then
+decided by the root's flops for the whole row, and the tiles' ``rst`` rises
+and falls three ``clk`` edges after the root's stage, in step with the
+operations. Two stages in different halves of the spine may see an assertion
+on different sides of an edge, so banks cleared by two stages could drop an
+operation in one half of the row and pass it in the other.
 
 The AXI4-Lite readies follow ``rst_n`` through their own two-stage
 synchronizer on ``axi_clk``. As ``axi_clk`` rises with every second ``clk``

@@ -49,6 +49,7 @@ flow_checks() {
     step top-early verdict run signoff/cae_top.toml -j 6 \
         --early build/cae_top/1_synth.v --out build/signoff/ci_top_early
     step reset-xcheck make xcheck
+    step reset-skew make bench-skew THREADS=4
 }
 
 # Run both groups side by side

@@ -58,9 +58,10 @@ module cae_tb;
   localparam logic [31:0] LOAD_TRANSPOSED = {12'h0, 1'b1, 15'h0, 4'd1};
   localparam logic [31:0] IGNORED_BY_LOAD = 32'h0F3C_96A5;
 
-  // An RFLOAD that waits for its weight beat reaches the tile inputs at the eleventh edge after
-  // the edge that accepts the beat. A core reset asserted after that edge leaves its write in place.
-  localparam int RFLOAD_LAND_EDGES = 11;
+  // An RFLOAD that waits for its weight beat enters the broadcast root at the ninth edge after the
+  // edge that accepts the beat, and from there it reaches every tile. A core reset asserted after
+  // that edge leaves its write in place, and one asserted before it leaves the old entry.
+  localparam int RFLOAD_LAND_EDGES = 9;
 
   // Clocks and resets
   real period_ns = 0.941;
@@ -270,8 +271,12 @@ module cae_tb;
   bit drain_measure = 1'b0;
   bit long_hold_request = 1'b0;
   bit reset_checks = 1'b0;
+  bit reset_skewed = 1'b0;
   bit follow_writeback = 1'b0;
   int readers_queued = 0;
+
+  // Leave the result beats to the trial that drains them, which sorts them by tile itself
+  bit results_classified = 1'b0;
 
   // Projection window on the weight stream
   int projection_first_beat = -1;
@@ -290,6 +295,9 @@ module cae_tb;
   // Wrong vectors in each result group, and vectors checked
   int group_errors [GROUP_DEPTH];
   bit vector_checked [RESULT_DEPTH];
+
+  // Last result beat of each tile
+  logic [127:0] tile_result [16];
 
   // Drains waiting for their beat
   typedef struct packed {
@@ -319,13 +327,24 @@ module cae_tb;
   int burst_left = 0;
   int unsigned ready_random = 32'h1234_5678;
 
+  // Count the edges since rst_n was asserted. When the reset stages are given wire delays, a
+  // port closes once its own stage sees the assertion, up to a fraction of a cycle after rst_n
+  // falls, so the first edge after the assertion is not checked.
+  int core_reset_edges = 0;
+
+  always @(posedge clk) core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+
+  function automatic bit core_reset_reached();
+    return !rst_n && (!reset_skewed || core_reset_edges > 0);
+  endfunction
+
   always @(posedge clk) begin
     drain_record_t record;
     int latency;
     int index;
 
     // Check every port is closed while the core is in reset
-    if (reset_checks && !rst_n) begin
+    if (reset_checks && core_reset_reached()) begin
       if (s_act_ready) fail("s_act_ready high while rst_n is asserted");
       if (s_wgt_ready) fail("s_wgt_ready high while rst_n is asserted");
       if (drain_ready) fail("drain_ready high while rst_n is asserted");
@@ -379,8 +398,11 @@ module cae_tb;
       end else begin
         record = pending.pop_front();
         index = record.group * 16 + record.tile;
+        tile_result[record.tile] = m_res_data;
         if (record.group >= group_count) begin
           fail($sformatf("result beat for group %0d, beyond the %0d groups of case %s", record.group, group_count, case_name));
+        end else if (results_classified) begin
+          vector_checked[index] = 1'b1;
         end else if (m_res_data !== result_memory[index]) begin
           vector_checked[index] = 1'b1;
           group_errors[record.group]++;
@@ -502,7 +524,6 @@ module cae_tb;
   bit read_response_held = 1'b0;
   logic [1:0] held_bresp = '0;
   logic [33:0] held_read = '0;
-  int axi_reset_edges = 0;
   bit write_address_taken = 1'b0;
   bit write_data_taken = 1'b0;
   bit write_response_taken = 1'b0;
@@ -513,9 +534,6 @@ module cae_tb;
   logic [31:0] taken_rdata = '0;
 
   always @(posedge axi_clk) begin
-    if (!axi_rst_n) axi_reset_edges <= axi_reset_edges + 1;
-    else axi_reset_edges <= 0;
-
     // Record the handshakes of this edge
     write_address_taken <= s_axi_awvalid && s_axi_awready;
     write_data_taken <= s_axi_wvalid && s_axi_wready;
@@ -527,7 +545,7 @@ module cae_tb;
     taken_rdata <= s_axi_rdata;
 
     // Check no access is accepted while either reset is asserted
-    if (reset_checks && (!rst_n || !axi_rst_n)) begin
+    if (reset_checks && (core_reset_reached() || !axi_rst_n)) begin
       if (s_axi_awready) fail($sformatf("s_axi_awready high while %s is asserted", rst_n ? "axi_rst_n" : "rst_n"));
       if (s_axi_wready) fail($sformatf("s_axi_wready high while %s is asserted", rst_n ? "axi_rst_n" : "rst_n"));
       if (s_axi_arready) fail($sformatf("s_axi_arready high while %s is asserted", rst_n ? "axi_rst_n" : "rst_n"));
@@ -537,7 +555,6 @@ module cae_tb;
     if (reset_checks && !axi_rst_n) begin
       if (s_axi_bvalid && s_axi_bready) fail("write response transferred while axi_rst_n is asserted");
       if (s_axi_rvalid && s_axi_rready) fail("read response transferred while axi_rst_n is asserted");
-      if (irq && axi_reset_edges >= 1) fail("irq high while axi_rst_n is asserted");
     end
 
     // Check responses hold until accepted
@@ -553,6 +570,27 @@ module cae_tb;
     read_response_held <= s_axi_rvalid && !s_axi_rready && axi_rst_n;
     held_bresp <= s_axi_bresp;
     held_read <= {s_axi_rresp, s_axi_rdata};
+  end
+
+  // Check the responses and irq are low from the assertion of axi_rst_n. They are probed a few
+  // ps after every change of axi_rst_n, because a register cleared only at the next axi_clk edge
+  // would pass a check at the edges alone, and at every clk edge while it stays low.
+  localparam real RESET_PROBE_NS = 0.005;
+
+  function automatic void check_axi_outputs_low(input string moment);
+    if (irq) fail($sformatf("irq high %s", moment));
+    if (s_axi_rvalid) fail($sformatf("s_axi_rvalid high %s", moment));
+    if (s_axi_bvalid) fail($sformatf("s_axi_bvalid high %s", moment));
+  endfunction
+
+  always @(axi_rst_n) begin
+    #(RESET_PROBE_NS);
+    if (reset_checks && axi_rst_n) check_axi_outputs_low($sformatf("%0.0f ps after the release of axi_rst_n", RESET_PROBE_NS * 1000.0));
+    if (reset_checks && !axi_rst_n) check_axi_outputs_low($sformatf("%0.0f ps after the assertion of axi_rst_n", RESET_PROBE_NS * 1000.0));
+  end
+
+  always @(posedge clk) begin
+    if (reset_checks && !axi_rst_n) check_axi_outputs_low("at a clk edge while axi_rst_n is asserted");
   end
 
   // Check the AXI4-Lite readies after a core reset release, counted in clk edges. The bench
@@ -1392,6 +1430,93 @@ module cae_tb;
     if (readers_queued != followers) fail($sformatf("%0d of %0d commands behind a write-back were queued in time", readers_queued, followers));
   endtask
 
+  // Set irq, leave a read or write response waiting for its ready, and assert axi_rst_n in the
+  // middle of an axi_clk cycle. The monitors check irq and the response valid from the assertion.
+  localparam real AXI_RESET_OFFSET_NS = 0.3;
+
+  task automatic axi_reset_with_response(input bit write);
+    logic [1:0] response;
+    bit address_done;
+    bit data_done;
+    string access;
+    string valid_name;
+    access = "read";
+    valid_name = "s_axi_rvalid";
+    if (write) begin
+      access = "write";
+      valid_name = "s_axi_bvalid";
+    end
+
+    // Raise irq with a NOP
+    write_register(ADDRESS_CTRL, 32'h1);
+    push_command({92'h0, 4'(OP_NOP)}, response);
+    if (response !== OKAY) fail($sformatf("push of the NOP before axi_rst_n answered %b", response));
+    wait_idle("NOP before axi_rst_n");
+    repeat (4) step_axi();
+    if (!irq) fail("irq low before axi_rst_n with irq_en and IRQ done set");
+
+    // Start the access with its response ready held low
+    step_axi();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write) begin
+      s_axi_awaddr = ADDRESS_CMD0;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'h0D15_EA5E;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = ADDRESS_ID;
+      s_axi_arvalid = 1'b1;
+    end
+    address_done = 1'b0;
+    data_done = !write;
+    for (int edge_number = 0; edge_number < 16 && !(address_done && data_done); edge_number++) begin
+      step_axi();
+      if (write ? write_address_taken : read_address_taken) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (write && write_data_taken) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (!address_done || !data_done) fail($sformatf("%s before axi_rst_n not accepted within 16 axi_clk edges", access));
+    repeat (2) step_axi();
+    if (!(write ? s_axi_bvalid : s_axi_rvalid)) fail($sformatf("%s low with the response waiting, before axi_rst_n", valid_name));
+
+    // Assert axi_rst_n after the clk edge at which axi_clk falls
+    @(posedge clk);
+    #(AXI_RESET_OFFSET_NS);
+    if (axi_clk) fail("axi_rst_n meant for the middle of an axi_clk cycle fell in its first half");
+    axi_rst_n = 1'b0;
+    #(RESET_PROBE_NS);
+    $display("cycle %0d: axi: axi_rst_n asserted %0.0f ps after a clk edge with the %s response waiting: irq %0d, %s %0d",
+             cycle, AXI_RESET_OFFSET_NS * 1000.0, access, irq, valid_name, write ? s_axi_bvalid : s_axi_rvalid);
+    repeat (4) step_axi();
+    step_clk();
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+
+    // Check the abandoned response does not come back
+    for (int edge_number = 0; edge_number < 8; edge_number++) begin
+      step_axi();
+      if (write ? s_axi_bvalid : s_axi_rvalid) begin
+        fail($sformatf("%s high at axi_clk edge %0d after the release of axi_rst_n, for an access it abandoned", valid_name, edge_number + 1));
+        break;
+      end
+    end
+    expect_register(ADDRESS_CTRL, 32'h0, '1, "CTRL after axi_rst_n with a response waiting");
+    expect_register(ADDRESS_IRQ, 32'h0, '1, "IRQ after axi_rst_n with a response waiting");
+    expect_register(ADDRESS_CMD0, 32'h0, '1, "CMD0 after axi_rst_n with a response waiting");
+    if (irq) fail("irq high after axi_rst_n with a response waiting");
+  endtask
+
   // AXI4-Lite registers
   task automatic test_axi();
     logic [31:0] value;
@@ -1585,6 +1710,12 @@ module cae_tb;
     if (cycle - push_cycle > HCOPY_LIMIT) fail($sformatf("HCOPY took %0d cycles from its push to irq, limit %0d", cycle - push_cycle, HCOPY_LIMIT));
     write_register(ADDRESS_IRQ, 32'h3);
     write_register(ADDRESS_CTRL, 32'h0);
+
+    // Assert axi_rst_n with irq high and a response waiting
+    $display("cycle %0d: axi: axi_rst_n with a read response waiting", cycle);
+    axi_reset_with_response(1'b0);
+    $display("cycle %0d: axi: axi_rst_n with a write response waiting", cycle);
+    axi_reset_with_response(1'b1);
   endtask
 
   // Record the first stream beats accepted after a core reset is released
@@ -1604,19 +1735,19 @@ module cae_tb;
     end
   endtask
 
-  // Keep the last result beat
-  logic [127:0] last_result = '0;
-
-  always @(posedge clk) begin
-    if (m_res_valid && m_res_ready) last_result <= m_res_data;
-  end
-
-  // Push the RFLOAD of the new beat of case reset_rfload, assert rst_n a number of edges after
-  // the beat is accepted, and read the entry back through a WSUM once the reset is over
-  task automatic reset_rfload_trial(input int edges);
+  // Push the RFLOAD of the new beat of case reset_rfload, assert rst_n at an instant counted
+  // from the edge that accepts the beat, and read the entry back through a WSUM once the reset
+  // is over. With skewed set the reset stages may see the assertion up to a cycle late, so an
+  // instant in the cycle before the landing edge may give either outcome.
+  task automatic reset_rfload_trial(input int edges, input real offset_ns, input bit skewed, output string outcome);
     logic [1:0] response;
-    bit expect_landed;
-    string outcome;
+    real accept_ns;
+    real instant_ns;
+    real land_ns;
+    int written_tiles;
+    int kept_tiles;
+    logic [15:0] written_mask;
+    string instant;
     string expected;
 
     // Start the RFLOAD and let it wait for its beat
@@ -1624,13 +1755,15 @@ module cae_tb;
     if (response !== OKAY) fail($sformatf("push of the RFLOAD before rst_n answered %b", response));
     wait_command_taken();
 
-    // Offer the beat, then assert rst_n the chosen number of edges after it is accepted
+    // Offer the beat, then assert rst_n at the chosen instant after the edge that accepts it
     s_wgt_data = weight_memory[weight_count - 2];
     s_wgt_valid = 1'b1;
     do step_clk(); while (!weight_taken);
     s_wgt_valid = 1'b0;
-    repeat (edges) step_clk();
-    #(period_ns * 0.3);
+    accept_ns = $realtime - SETTLE_NS;
+    instant_ns = edges * period_ns + offset_ns;
+    if (accept_ns + instant_ns < $realtime) fail($sformatf("rst_n meant for %0.3f ns after the RFLOAD beat, which has passed", instant_ns));
+    else #(accept_ns + instant_ns - $realtime);
     rst_n = 1'b0;
     repeat (8) step_clk();
     #(period_ns * 0.3);
@@ -1645,18 +1778,40 @@ module cae_tb;
     push_command(command_memory[command_count - 2], response);
     if (response !== OKAY) fail($sformatf("push of the WSUM after rst_n answered %b", response));
 
-    // Drain the group against the old sum or the new one
-    expect_landed = edges >= RFLOAD_LAND_EDGES;
-    drain_group = expect_landed ? 1 : 0;
+    // Drain every tile and sort its sum into old and new
+    results_classified = 1'b1;
+    drain_group = 0;
+    foreach (tile_result[tile]) tile_result[tile] = '0;
     for (int tile = 0; tile < 16; tile++) offer_drain(tile);
     drain_valid = 1'b0;
     while (pending.size() != 0) step_clk();
-    if (last_result === result_memory[16]) outcome = "written";
-    else if (last_result === result_memory[0]) outcome = "kept";
-    else outcome = "neither kept nor written";
-    expected = expect_landed ? "written" : "kept";
-    $display("cycle %0d: resets: rst_n asserted after edge %0d from the RFLOAD beat: entry 5 %s, expected %s", cycle, edges, outcome, expected);
-    if (outcome != expected) fail($sformatf("rst_n asserted after edge %0d from the RFLOAD beat: entry 5 %s, expected %s", edges, outcome, expected));
+    results_classified = 1'b0;
+    written_tiles = 0;
+    kept_tiles = 0;
+    written_mask = '0;
+    for (int tile = 0; tile < 16; tile++) begin
+      if (tile_result[tile] === result_memory[16 + tile]) begin
+        written_tiles++;
+        written_mask[tile] = 1'b1;
+      end else if (tile_result[tile] === result_memory[tile]) begin
+        kept_tiles++;
+      end
+    end
+    if (written_tiles == 16) outcome = "written";
+    else if (kept_tiles == 16) outcome = "kept";
+    else outcome = $sformatf("neither kept nor written (%0d tiles written, %0d kept, written tiles %016b from tile 15 down)", written_tiles, kept_tiles, written_mask);
+
+    // Check the outcome against the landing edge
+    land_ns = RFLOAD_LAND_EDGES * period_ns;
+    if (instant_ns > land_ns) expected = "written";
+    else if (!skewed || instant_ns <= land_ns - period_ns) expected = "kept";
+    else expected = "kept or written";
+    if (offset_ns < 0.0) instant = $sformatf("%0.0f ps before edge %0d", -offset_ns * 1000.0, edges);
+    else instant = $sformatf("%0.0f ps after edge %0d", offset_ns * 1000.0, edges);
+    $display("cycle %0d: rst_n asserted %s from the RFLOAD beat: entry 5 %s, expected %s", cycle, instant, outcome, expected);
+    if (outcome != expected && !(expected == "kept or written" && (outcome == "kept" || outcome == "written"))) begin
+      fail($sformatf("rst_n asserted %s from the RFLOAD beat: entry 5 %s, expected %s", instant, outcome, expected));
+    end
 
     // Restore the old entry
     push_command(command_memory[command_count - 1], response);
@@ -1685,6 +1840,8 @@ module cae_tb;
     int handshakes_before;
     int load_beats;
     int first_activation_edge;
+    string outcome;
+    bit ready;
 
     // Start a projection
     $display("cycle %0d: resets: projection with rst_n asserted while it streams and drains", cycle);
@@ -1954,15 +2111,76 @@ module cae_tb;
     expect_register(ADDRESS_STATUS, {12'h0, 4'd0, 2'd1, 6'd16, 8'h00}, 32'h000F_FF3F, "STATUS after rst_n and a RING in capture mode");
     mark_progress();
 
-    // Check an RFLOAD's write lands only if the operation reached the tiles before rst_n
+    // Check an RFLOAD's write lands only if the operation entered the broadcast root before rst_n
     $display("cycle %0d: resets: rst_n asserted behind the weight beat of an RFLOAD", cycle);
-    run_case("reset_rfload");
+    start_reset_rfload(ready);
+    if (ready) begin
+      for (int edges = 0; edges <= RFLOAD_LAND_EDGES + 2; edges++) reset_rfload_trial(edges, period_ns * 0.3, 1'b0, outcome);
+    end
+  endtask
+
+  // Check case reset_rfload ends as the trials expect, with sums that tell the old entry 5 from
+  // the new one in every tile
+  function automatic bit reset_rfload_ready();
     if (command_memory[command_count - 3][3:0] != 4'(OP_RFLOAD) || command_memory[command_count - 2][3:0] != 4'(OP_WSUM) ||
         command_memory[command_count - 1][3:0] != 4'(OP_RFLOAD) || group_count != 2) begin
       fail("case reset_rfload no longer ends with RFLOAD, WSUM and RFLOAD after two result groups");
-    end else begin
-      for (int edges = 0; edges <= RFLOAD_LAND_EDGES + 1; edges++) reset_rfload_trial(edges);
+      return 1'b0;
     end
+    for (int tile = 0; tile < 16; tile++) begin
+      if (result_memory[tile] === result_memory[16 + tile]) begin
+        fail($sformatf("case reset_rfload gives tile %0d the same sum over the old entry 5 and the new one", tile));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Run case reset_rfload, which leaves the old entry 5 in every tile
+  task automatic start_reset_rfload(output bit ready);
+    run_case("reset_rfload");
+    ready = reset_rfload_ready();
+  endtask
+
+  // Core reset asserted a few ps apart around every edge that carries the RFLOAD's operation
+  // from the sequencer through the broadcast network to the tiles. Run it with the reset stages
+  // delayed (+reset_skew or +reset_skew_seed of the bench's reset flop model).
+  localparam int SKEW_FIRST_EDGE = 6;
+  localparam int SKEW_LAST_EDGE = 12;
+  localparam int SKEW_SPAN_PS = 60;
+  localparam int SKEW_STEP_PS = 5;
+
+  task automatic test_reset_skew();
+    string outcome;
+    bit ready;
+    int kept = 0;
+    int written = 0;
+    int neither = 0;
+    int trials = 0;
+
+    $display("cycle %0d: reset_skew: rst_n asserted from %0d ps before edge %0d to %0d ps after edge %0d, %0d ps apart",
+             cycle, SKEW_SPAN_PS, SKEW_FIRST_EDGE, SKEW_SPAN_PS, SKEW_LAST_EDGE, SKEW_STEP_PS);
+    reset_skewed = 1'b1;
+    start_reset_rfload(ready);
+    if (!ready) return;
+    for (int edges = SKEW_FIRST_EDGE; edges <= SKEW_LAST_EDGE; edges++) begin
+      for (int offset = -SKEW_SPAN_PS; offset <= SKEW_SPAN_PS; offset += SKEW_STEP_PS) begin
+        reset_rfload_trial(edges, offset / 1000.0, 1'b1, outcome);
+        trials++;
+        if (outcome == "kept") begin
+          kept++;
+          if (written > 0) fail($sformatf("entry 5 kept with rst_n asserted %0d ps from edge %0d, later than a trial that wrote it", offset, edges));
+        end else if (outcome == "written") begin
+          written++;
+        end else begin
+          neither++;
+        end
+      end
+    end
+
+    // Check the sweep crossed the landing edge
+    $display("reset_skew: %0d trials, entry 5 kept in %0d, written in %0d, neither in %0d", trials, kept, written, neither);
+    if (kept == 0 || written == 0) fail("the sweep gave one outcome only, so it never crossed the edge at which the RFLOAD lands");
   endtask
 
   // Main sequence
@@ -1982,6 +2200,7 @@ module cae_tb;
       "stalls": test_stalls();
       "axi": test_axi();
       "resets": test_resets();
+      "reset_skew": test_reset_skew();
       "drain": test_drain();
       "rfload": test_rfload();
       "writeback": test_writeback();

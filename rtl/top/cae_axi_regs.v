@@ -13,16 +13,16 @@ module cae_axi_regs (
     input  wire        s_axi_wvalid,
     output wire        s_axi_wready,
     output reg  [1:0]  s_axi_bresp,
-    output reg         s_axi_bvalid,
+    output wire        s_axi_bvalid,
     input  wire        s_axi_bready,
     input  wire [11:0] s_axi_araddr,
     input  wire        s_axi_arvalid,
     output wire        s_axi_arready,
     output reg  [31:0] s_axi_rdata,
     output reg  [1:0]  s_axi_rresp,
-    output reg         s_axi_rvalid,
+    output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
-    output reg         irq,
+    output wire        irq,
 
     // Core side
     output reg         push_request,
@@ -58,6 +58,9 @@ module cae_axi_regs (
     reg        awready_q;
     reg        wready_q;
     reg        arready_q;
+    reg        bvalid_q;
+    reg        rvalid_q;
+    reg        irq_q;
 
     reg        irq_enable;
     reg [1:0]  irq_status;
@@ -72,6 +75,13 @@ module cae_axi_regs (
     assign s_axi_awready = awready_q & running;
     assign s_axi_wready = wready_q & running;
     assign s_axi_arready = arready_q & running;
+
+    // Responses and the interrupt are low from the assertion of the AXI4-Lite reset, which
+    // abandons any access in progress. A core reset leaves them alone, as an access accepted
+    // before it still completes.
+    assign s_axi_bvalid = bvalid_q & ~axi_rst;
+    assign s_axi_rvalid = rvalid_q & ~axi_rst;
+    assign irq = irq_q & ~axi_rst;
 
     wire aw_accept = s_axi_awvalid & s_axi_awready;
     wire w_accept = s_axi_wvalid & s_axi_wready;
@@ -93,8 +103,8 @@ module cae_axi_regs (
 
     wire write_address_next = (write_address_held | aw_accept) & ~perform;
     wire write_data_next = (write_data_held | w_accept) & ~perform;
-    wire bvalid_next = perform | (s_axi_bvalid & ~s_axi_bready);
-    wire rvalid_next = read_address_held | (s_axi_rvalid & ~s_axi_rready);
+    wire bvalid_next = perform | (bvalid_q & ~s_axi_bready);
+    wire rvalid_next = read_address_held | (rvalid_q & ~s_axi_rready);
     wire read_address_next = ar_accept;
 
     // Write channel
@@ -102,7 +112,7 @@ module cae_axi_regs (
         if (axi_rst) begin
             write_address_held <= 1'b0;
             write_data_held <= 1'b0;
-            s_axi_bvalid <= 1'b0;
+            bvalid_q <= 1'b0;
             s_axi_bresp <= OKAY;
             awready_q <= 1'b0;
             wready_q <= 1'b0;
@@ -110,7 +120,7 @@ module cae_axi_regs (
         end else begin
             write_address_held <= write_address_next;
             write_data_held <= write_data_next;
-            s_axi_bvalid <= bvalid_next;
+            bvalid_q <= bvalid_next;
             if (perform) begin
                 s_axi_bresp <= overflow ? SLVERR : OKAY;
             end
@@ -139,7 +149,7 @@ module cae_axi_regs (
             command1 <= 32'd0;
             command2 <= 32'd0;
             idle_seen <= idle_toggle;
-            irq <= 1'b0;
+            irq_q <= 1'b0;
         end else begin
             if (write_ctrl & write_strobe[0]) begin
                 irq_enable <= write_data[0];
@@ -159,7 +169,7 @@ module cae_axi_regs (
                 command2 <= (command2 & ~strobe_mask) | (write_data & strobe_mask);
             end
             idle_seen <= idle_toggle;
-            irq <= irq_enable & (irq_status != 2'd0);
+            irq_q <= irq_enable & (irq_status != 2'd0);
         end
     end
 
@@ -191,12 +201,12 @@ module cae_axi_regs (
     always @(posedge axi_clk) begin
         if (axi_rst) begin
             read_address_held <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            rvalid_q <= 1'b0;
             s_axi_rresp <= OKAY;
             arready_q <= 1'b0;
         end else begin
             read_address_held <= read_address_next;
-            s_axi_rvalid <= rvalid_next;
+            rvalid_q <= rvalid_next;
             arready_q <= ~read_address_next & ~rvalid_next;
         end
     end

@@ -3,7 +3,6 @@
 module cae_broadcast (
     input  wire         clk,
     input  wire         rst,
-    input  wire [1:0]   half_bank_rst,
 
     // Sequencer operation at the end of the delay line
     input  wire         op_valid,
@@ -75,15 +74,15 @@ module cae_broadcast (
     // Half banks, each between the two quarter banks that it feeds
     // The root reached the far quarter banks 490 um away in one cycle and
     // missed by 377 ps after routing, so a half bank splits that hop.
+    // The quarter banks clear their valid bits from the reset that travels
+    // with the operations, not from a reset stage of their own, so the root's
+    // flops decide for the whole row whether an operation is dropped. The half
+    // banks copy the root alone, which keeps a gate off the long hop.
     genvar half;
     generate
         for (half = 0; half < 2; half = half + 1) begin : halves
             always @(posedge clk) begin
-                if (half_bank_rst[half]) begin
-                    half_valid[half] <= 1'b0;
-                end else begin
-                    half_valid[half] <= root_valid;
-                end
+                half_valid[half] <= root_valid;
                 half_op[60 * half +: 60] <= root_op;
                 half_data[128 * half +: 128] <= root_data;
                 half_sc[64 * half +: 64] <= root_sc[64 * half +: 64];
@@ -97,7 +96,7 @@ module cae_broadcast (
     generate
         for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : quarters
             always @(posedge clk) begin
-                if (half_bank_rst[quarter / 2]) begin
+                if (half_rst[quarter / 2]) begin
                     quarter_valid[quarter] <= 1'b0;
                 end else begin
                     quarter_valid[quarter] <= half_valid[quarter / 2];

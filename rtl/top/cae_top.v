@@ -121,7 +121,6 @@ module cae_top (
     wire drain_rst;
     wire result_rst;
     wire broadcast_rst;
-    wire [1:0] half_bank_rst;
     wire collect_rst;
 
     cae_reset_stage command_queue_reset (
@@ -226,25 +225,6 @@ module cae_top (
         .test_mode(test_mode),
         .rst_in(centre_branch_rst),
         .rst(broadcast_rst)
-    );
-
-    // Each half of the spine resets its broadcast banks from a stage of its own, loaded from
-    // the branch of that half. One stage for the whole network stood near the centre, and
-    // the west half bank missed by 90 ps after the tree.
-    cae_reset_stage broadcast_west_reset (
-        .clk(clk),
-        .rst_n(rst_n),
-        .test_mode(test_mode),
-        .rst_in(west_branch_rst),
-        .rst(half_bank_rst[0])
-    );
-
-    cae_reset_stage broadcast_east_reset (
-        .clk(clk),
-        .rst_n(rst_n),
-        .test_mode(test_mode),
-        .rst_in(east_branch_rst),
-        .rst(half_bank_rst[1])
     );
 
     cae_reset_stage collect_reset (
@@ -688,7 +668,6 @@ module cae_top (
     cae_broadcast broadcast (
         .clk(clk),
         .rst(broadcast_rst),
-        .half_bank_rst(half_bank_rst),
         .op_valid(op_valid),
         .op(op),
         .bc_weight(bc_weight),
