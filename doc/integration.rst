@@ -173,8 +173,8 @@ it is accepted as soon as ready is high. Each reset can be asserted alone:
    * - ``rst_n`` alone
      - the core domain: the command queue (queued commands are lost), the
        sequencer, the stream buffers, the weight and result FIFOs, every
-       beat in flight, the ring and history counts, the ring slot and every
-       tile
+       beat in flight, the ring and history counts, the ring slot, the
+       ``DONE`` count and every tile
      - the SRAM contents, register files and output buffers, and the
        AXI4-Lite registers (``CTRL``, ``IRQ``, ``CMD0`` to ``CMD2``)
      - ``s_act_ready``, ``s_wgt_ready``, ``drain_ready``, ``m_res_valid``,
@@ -183,8 +183,9 @@ it is accepted as soon as ready is high. Each reset can be asserted alone:
      - the AXI4-Lite slave and its registers, which clear, and any access in
        progress, which is abandoned
      - the core domain, which runs on, so queued commands complete and the
-       streams keep moving
-     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``irq``
+       streams keep moving, and the ``DONE`` count
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``, ``irq``
 
 An access whose address was accepted before ``rst_n`` was asserted completes
 normally, except that a ``CMD2`` write completed during the reset pushes no

@@ -468,3 +468,13 @@ record of each run that decided something is in this folder.
      - 0 (second pass unbounded, 0 violations)
      - 0 router violations, LVS clean at sign-off, DRC not run
      - 12,474.4
+   * - top_reset_mend
+     - top
+     - af4f74a (tile of c5842f0)
+     - GDS and sign-off run of every check but drc, mutants and coverage (flow 108ffe6)
+     - -29.4 func, -131.3 capture (sign-off, SS)
+     - -0.046 func, -0.709 capture
+     - met at SS and TT, -1.6 at FF (sign-off)
+     - 0 (second pass unbounded, 0 violations)
+     - 0 router violations, LVS clean at sign-off, DRC not run
+     - 12,552.7

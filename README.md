@@ -10,29 +10,32 @@ the spine of the top (`cae_top`), which holds the sequencer, the AXI4-Lite
 registers, the stream interfaces, the broadcast and collection networks and
 eight 256 x 128 SRAMs.
 
-![Top of 2aa9cc1 on the 60% tile, routed](runs/cae_top_routed.png)
+![Top of af4f74a on the 60% tile, routed](runs/cae_top_routed.png)
 
 The design is **not signed off**. The tile (`cae_tile`, 67.5 x 135.0 um at
 `c5842f0`) gives **SIGNOFF PASS** in its full sign-off run with `--record`,
-its die area goal met. The latest top (RTL `2aa9cc1` on that tile, flow
-`10ade04`, `runs/top_trim_margin.rst`) routes with no router violation
-and meets setup in every mode and corner at sign-off (+20.0 ps at SS). In
-a sign-off run of every check but DRC, mutants and coverage it passes
-routing, LVS, IR drop, equivalence, gate simulation, bench, crossings,
-placement, grid, power, levels and goals, and misses hold by 1.4 ps at SS (1 endpoint) and 0.7 ps
-at FF (3 endpoints), slew at 90 pins at SS and one register clock
-pin's slew at TT (68.8 ps against 60 ps). These stand in
-`signoff/pending`, and need the repair ECO on the routed top, whose
-detailed routing has not yet run to the end.
+its die area goal met. The latest top (RTL `af4f74a`, which mends the reset
+assertion of the AXI4-Lite outputs and of the broadcast network, on that
+tile and the flow of `108ffe6`, `runs/top_reset_mend.rst`) routes with no
+router violation. In a sign-off run of every check but DRC, mutants and
+coverage (coverage and mutants pass in a run of their own on the same RTL and
+testbench) it passes routing, LVS, IR drop, equivalence, gate simulation,
+bench, crossings, placement, grid, power, levels and goals, and misses
+setup in functional mode by 29.4 ps at SS (3 port endpoints of
+`s_act_valid`), setup in capture mode by 131.3 ps (the test-mode reset
+bypass into the input memory), hold by 1.6 ps at FF (1 endpoint), slew at
+94 pins at SS and two register clock pins' slew at TT (91.65 ps against
+60 ps). These stand in `signoff/pending`, each row keyed to the
+sign-off items that fail.
 
 ## Targets and results
 
 Figures from the latest runs: the tile of `c5842f0` (RTL `2aa9cc1`, tile
 unchanged since `1399c7f`) and its full sign-off run with `--record`
 (`runs/tile_outline.rst`, repeated with the same figures in
-`runs/top_trim_margin.rst`), and the top of RTL `2aa9cc1` on the flow of
-`10ade04`, built against that tile, with its sign-off run of every check
-but DRC, mutants and coverage (`runs/top_trim_margin.rst`). Rows whose
+`runs/top_reset_mend.rst`), and the top of RTL `af4f74a` on the flow of
+`108ffe6`, built against that tile, with its sign-off run of every check
+but DRC, mutants and coverage (`runs/top_reset_mend.rst`). Rows whose
 item that run did not reach give the earlier top of
 `runs/top_ring_fence.rst` (flow `e3b01a4`). Tile figures and the earlier
 top's are also in `runs/signoff.csv`. Figures that rest on the
@@ -40,22 +43,22 @@ typical-only SRAM model (power, IR drop, SRAM paths) are estimates.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top +20.0 ps at sign-off, worst the broadcast root to the half registers | runs/tile_outline.rst, runs/top_trim_margin.rst |
-| Hold at SS and FF | 0 ps | tile +7.6 ps; top -1.4 ps at SS (1 endpoint), +7.4 ps at TT, -0.7 ps at FF (3 endpoints, TNS -0.8 ps) | runs/tile_outline.rst, runs/top_trim_margin.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top -29.4 ps at sign-off in functional mode (3 port endpoints of `s_act_valid`, TNS -46.4 ps) and -131.3 ps in capture mode (9 endpoints, the test-mode reset bypass), internal paths met | runs/tile_outline.rst, runs/top_reset_mend.rst |
+| Hold at SS and FF | 0 ps | tile +7.6 ps; top met at SS and TT, -1.6 ps at FF (1 endpoint, `command_queue_reset.stage` to `command_queue.queue.count[1]`) | runs/tile_outline.rst, runs/top_reset_mend.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile | bench run `drain`, table below |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,235 routed | runs/tile_outline.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 35,997 at synthesis in sign-off's count (its size check passes), 77,125 routed | runs/top_ring_fence.rst, runs/top_trim_margin.rst |
-| SLVT share | 28% | tile 0.0%; top 5.7% | runs/tile_outline.rst, runs/top_trim_margin.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 35,977 at synthesis in sign-off's count (its size check passes), 78,215 routed | runs/top_reset_mend.rst |
+| SLVT share | 28% | tile 0.0%; top 5.4% | runs/tile_outline.rst, runs/top_reset_mend.rst |
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
-| Static IR drop | 1% tile, 2% top | tile 0.14%; top passes (VDD 1.56%, VSS 1.42% on the earlier top) | runs/tile_outline.rst, runs/top_trim_margin.rst, runs/top_ring_fence.rst |
-| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: hold, slew and one clock pin's slew open (pending rows), routing and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_trim_margin.rst |
+| Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.40%, VSS 1.26% | runs/tile_outline.rst, runs/top_reset_mend.rst |
+| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: setup, hold, slew and two clock pins' slew open (pending rows), routing and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_reset_mend.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
 `m_res_data` with the result FIFO empty (`scripts/drain_table.sh` on the
-RTL of `2aa9cc1` and the testbench of `5c7d27c`). A beat that waits behind
+RTL and testbench of `af4f74a`). A beat that waits behind
 beats in the FIFO takes one cycle more for each, up to 21 cycles with the
 FIFO full (*Siljan-CAE integration notes*, Drain port):
 
@@ -81,34 +84,49 @@ Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its cases, the RTL of both levels
 (frozen at `000fcd2`, each later change named with its report in
 `runs/`), the self-checking testbench (ten runs, all passing, the `resets`
-run with an operation in flight at a core reset), coverage and the mutant
-bars (tile 29 of 30 and 20 of 20, survivors in `runs/mutants.rst`), the
-tile as a whole (SIGNOFF PASS at 60% utilization), the hand-off views with
-their read-back (`make views`), and CI (`bash .ci/run`, eight steps),
-which passes in a fresh clone with an empty HOME at `1063c71`. On the top
-of `runs/top_trim_margin.rst` the scan shift simulation passes through all
-36 chains and the SLVT share is 5.7%. The drain table gives 11 cycles for
-every tile on the RTL of `2aa9cc1`.
+run with an operation in flight at a core reset and the `axi` run with a
+response waiting at an AXI4-Lite reset), the reset skew runs
+(`make bench-skew`, eight patterns, all passing), coverage and the mutant
+bars (tile 29 of 30 and 20 of 20, survivors in `runs/mutants.rst`; the
+top's coverage and mutant items pass again on the RTL and testbench of
+`af4f74a`), the tile as a whole (SIGNOFF PASS at 60% utilization), the
+hand-off views with their read-back (`make views`), and CI
+(`bash .ci/run`, nine steps), which passes in a fresh clone with an empty
+HOME at `ab348e2`. On the top of `runs/top_reset_mend.rst` the scan shift
+simulation passes through all 36 chains, the SLVT share is 5.4% and the
+drain table gives 11 cycles for every tile.
 
 Open, each listed in `signoff/pending`:
 
-- the top's hold: -1.4 ps at SS (`sequencer.idle_toggle_reg` to
-  `registers.idle_seen_reg`) and -0.7 ps at FF (3 endpoints, scan paths
-  in the result FIFO). The trim, which swaps flavours only, has no cell
-  left to slow on these paths; they need delay cells on the routed top;
-- the top's slew: 90 pins at SS, 61 at TT and 58 at FF, on hold buffers,
-  long-wire buffers and output buffers, and at TT the input of the
-  `axi_clk` root buffer (0.321 ns against 0.32 ns);
-- the repair ECO that adds those cells (`TOP_REPAIR=1`) places them and
-  routes them globally, but its detailed routing has not yet run to the
-  end on a top: its first iteration left 3,135 violations in 20 minutes
-  with a peak of 28 GB;
-- flat timing: hold -1.4 ps at SS and -14.3 ps at FF, worst the port path
-  `drain_tile[3]` to `drain.request_tile[3]_reg`, which the block's own
-  timing meets; the core skew across the tile boundary is 83.4 ps, within
-  100 ps;
-- the top's clock pin slew: one register clock pin at 68.8 ps at TT
-  against 60 ps (`input_memory.row_valid_delay[2]_reg`), which the
+- the top's setup in functional mode: -29.4 ps at SS on three port
+  endpoints of `s_act_valid` (`activation_input.remaining[8]`, `[5]`,
+  `[7]`), whose input path carries hold buffers because its registers are
+  clocked early against the port budget. The trim, which swaps flavours
+  only, has no cell left to swap there;
+- the top's setup in capture mode: -131.3 ps at SS on nine endpoints of
+  the test-mode reset bypass, worst `rst_n` to
+  `input_memory.row_valid_delay[2]`. Synthesis shares one
+  `~rst_n & test_mode` term among every reset stage's multiplexer, and its
+  net runs from the spine centre to the west end in 1.3 ns; a multiplexer
+  cell in each stage on the port's own net would follow the `RESETN` tree
+  (790 ps), and needs a new layout;
+- the top's hold: -1.6 ps at FF on one endpoint
+  (`command_queue_reset.stage` to `command_queue.queue.count[1]`);
+- the top's slew: 94 pins at SS, 59 at TT and 60 at FF (worst `_45012_/A`
+  at 0.558 ns against 0.32 ns);
+- the repair ECO that would add delay cells and buffers on the routed top
+  (`TOP_REPAIR=1`, `flow/top/repair.tcl`, off by default, runs at this
+  commit) places them and routes them globally, but its detailed routing
+  has not yet run to the end on a top: on the top of
+  `runs/top_trim_margin.rst` its first iteration left 3,135 violations in
+  20 minutes with a peak of 28 GB;
+- flat timing: setup -17.3 ps at SS in functional mode (the `s_act_valid`
+  path) and -131.3 ps in capture mode (the reset bypass), hold -4.9 ps at
+  FF (TNS -70.9 ps, worst `tiles[11].row_tile/collect_data[70]` to
+  `collect.bank_data[1478]`); the core skew across the tile boundary is
+  86.3 ps, within 100 ps;
+- the top's clock pin slew: two register clock pins over 60 ps at TT,
+  worst `input_memory.row_valid_delay[2]_reg` at 91.65 ps, which the
   trim's rule for slow clock pins did not bring under;
 - no scan lockup latches: chains that cross clock branches are repaired
   for hold by buffers only.
@@ -130,6 +148,7 @@ Make `build` a link to a folder with room for several gigabytes.
 |---|---|
 | `make cases` | writes the testbench cases from the reference model |
 | `make bench` | builds the testbench with Verilator and runs every run |
+| `make bench-skew` | the RFLOAD across a core reset whose reset stages assert at different times (eight patterns of assertion delays on the bench's reset flop model) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make tile` | the tile from RTL to GDS and its views |
 | `make tile-abstract` then `make top TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top against the globally routed tile's abstract, while the tile is routed in detail; its finish stage needs the tile's final GDS |
