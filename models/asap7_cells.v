@@ -115,3 +115,25 @@ module ICGx1_ASAP7_75t_R (
     assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// Reset bypass gates
+module NOR2xp33_ASAP7_75t_R (
+    output wire Y,
+    input  wire A,
+    input  wire B
+);
+
+    assign Y = ~(A | B);
+
+endmodule
+
+module AOI21xp5_ASAP7_75t_R (
+    output wire Y,
+    input  wire A1,
+    input  wire A2,
+    input  wire B
+);
+
+    assign Y = ~((A1 & A2) | B);
+
+endmodule

@@ -9,6 +9,7 @@ module cae_reset_stage (
 );
 
     wire stage_qn;
+    wire stage_held;
 
     // QN is high while the port reset is low or the reset input is high
     DFFASRHQNx1_ASAP7_75t_R stage (
@@ -19,7 +20,22 @@ module cae_reset_stage (
         .CLK(clk)
     );
 
+    // Pass the stage output while test mode is off
+    NOR2xp33_ASAP7_75t_R stage_gate (
+        .Y(stage_held),
+        .A(test_mode),
+        .B(stage_qn)
+    );
+
     // Bypass from the port in test mode
-    assign rst = test_mode ? ~rst_n : stage_qn;
+    // The gate is a cell of this stage on the port's net, so the bypass
+    // follows the same buffer tree as RESETN and synthesis cannot share one
+    // bypass term among the stages.
+    AOI21xp5_ASAP7_75t_R bypass (
+        .Y(rst),
+        .A1(rst_n),
+        .A2(test_mode),
+        .B(stage_held)
+    );
 
 endmodule

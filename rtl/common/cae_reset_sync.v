@@ -9,6 +9,7 @@ module cae_reset_sync (
 
     wire first_qn;
     wire second_qn;
+    wire second_held;
 
     // QN is high while the port reset is low, so the second stage drives an active-high reset
     DFFASRHQNx1_ASAP7_75t_R first_stage (
@@ -27,7 +28,21 @@ module cae_reset_sync (
         .CLK(clk)
     );
 
+    // Pass the second stage while test mode is off
+    NOR2xp33_ASAP7_75t_R second_gate (
+        .Y(second_held),
+        .A(test_mode),
+        .B(second_qn)
+    );
+
     // Bypass from the port in test mode
-    assign rst = test_mode ? ~rst_n : second_qn;
+    // The gate is a cell of this synchronizer on the port's net, so synthesis
+    // cannot share one bypass term with the reset stages.
+    AOI21xp5_ASAP7_75t_R bypass (
+        .Y(rst),
+        .A1(rst_n),
+        .A2(test_mode),
+        .B(second_held)
+    );
 
 endmodule

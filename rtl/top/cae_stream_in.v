@@ -21,6 +21,7 @@ module cae_stream_in #(
     reg       ready_q;
     reg [3:0] credits;
     reg [8:0] remaining;
+    reg       beat_counted;
     reg       direct_mode;
     reg       credit_back;
 
@@ -29,16 +30,19 @@ module cae_stream_in #(
 
     // Count free places in the buffer behind the hop. A credit is returned when the sequencer
     // reserves a beat, and the return register delays it until the place is free.
-    wire [3:0] credits_returned = credits + {3'd0, credit_back};
-    wire [3:0] credits_next = credits_returned - {3'd0, takes_credit};
+    // The count takes a credit one cycle after its handshake, from the beat register, so that
+    // the port drives no adder.
+    wire       credit_taken = valid & ~direct;
+    wire [3:0] credits_returned = credits + {3'd0, credit_back} - {3'd0, credit_taken};
 
-    // Count the beats still owed to the running command
-    wire [8:0] remaining_next = start ? start_count : remaining - {8'd0, accept};
+    // Count the beats still owed to the running command, one cycle late as the credits are
+    wire [8:0] remaining_owed = remaining - {8'd0, beat_counted};
+    wire [8:0] remaining_next = start ? start_count : remaining_owed;
     wire       direct_next = start ? start_direct : direct_mode;
 
     // Work out both outcomes of the handshake from registers, so the port only selects
     wire credit_left = takes_credit ? (credits_returned > 4'd1) : (credits_returned != 4'd0);
-    wire beat_left = accept ? (remaining > 9'd1) : (remaining != 9'd0);
+    wire beat_left = accept ? (remaining_owed > 9'd1) : (remaining_owed != 9'd0);
     wire owed = (LIMITED == 0) | (start ? (start_count != 9'd0) : beat_left);
 
     assign s_ready = ready_q & ~rst;
@@ -52,14 +56,16 @@ module cae_stream_in #(
             credits <= CREDITS;
             credit_back <= 1'b0;
             remaining <= 9'd0;
+            beat_counted <= 1'b0;
             direct_mode <= 1'b0;
             valid <= 1'b0;
             direct <= 1'b0;
         end else begin
             ready_q <= owed & (direct_next | credit_left);
-            credits <= credits_next;
+            credits <= credits_returned;
             credit_back <= credit_return;
             remaining <= remaining_next;
+            beat_counted <= accept & ~start;
             direct_mode <= direct_next;
             valid <= accept;
             direct <= direct_mode;
