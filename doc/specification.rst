@@ -541,12 +541,14 @@ synchronous paths and are timed.
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite domain. Each
 is asserted asynchronously and released through a two-stage synchronizer of
 ``DFFASRHQNx1`` flops in its own domain. These flops are off the scan chains
-and are bypassed from the port when ``test_mode`` is high.
+and are bypassed from the port when ``test_mode`` is high. The bypass is a
+gate of the synchronizer's own (``AOI21xp5``) on the port's net, passing the
+second stage through a ``NOR2xp33`` while ``test_mode`` is low.
 
 The core reset then passes two levels of distribution stages. Each stage is a
 ``DFFASRHQNx1`` cleared by ``rst_n`` and loaded from the level before it, with
-the same test-mode bypass, so it asserts with the port like the synchronizer
-and releases one ``clk`` edge after the level before it. The first level has
+a test-mode bypass gate of its own, so it asserts with the port like the
+synchronizer and releases one ``clk`` edge after the level before it. The first level has
 three branch stages, loaded from the synchronizer: one at the spine centre and
 one in each half of the spine, about halfway between the centre and that end.
 The second level has one stage beside each unit of the core domain, loaded
