@@ -94,3 +94,46 @@ proc balance_branches {stage} {
     puts "$stage: $removed delay buffers taken off and $added added at the branch roots"
     return [lsort -unique $touched]
 }
+
+# Give each register far from its leaf driver a clock buffer beside it
+# The tree builder clusters a register with the leaf nearest its group. The
+# register that drives T0's chain_in_valid pin, at the top of the tile's west
+# edge, is placed in the north strip about 175 um from its spine leaf, too
+# far for the clock pin slew limit at TT. Clock gates are left out, since
+# their stubs are long by design.
+# Returns the number of buffers added.
+proc buffer_far_sinks {stage limit_um master} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [$inst getMaster]
+            if {[$cell isBlock] || [string match ICG* [$cell getName]]} continue
+            if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $limit} continue
+            incr added
+            set name clk_sink_$added
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            [$buffer findITerm A] connect $net
+            set out_net [odb::dbNet_create $block ${name}_out]
+            $out_net setSigType CLOCK
+            [$buffer findITerm Y] connect $out_net
+            $iterm disconnect
+            $iterm connect $out_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "%s: %s is %.1f um from its clock driver, %s placed beside it" $stage \
+                [$inst getName] [ord::dbu_to_microns $distance] $name]
+        }
+    }
+    return $added
+}

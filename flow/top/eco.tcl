@@ -29,6 +29,8 @@ report_stage 5_2_eco_before_repair
 # arrivals at SS spread by 272 ps, which put 275 ps of skew against the
 # worst setup path (runs/top_single_pass.rst).
 balance_branches eco
+set far_sinks [buffer_far_sinks eco 60.0 [lindex $cts_buffers 0]]
+puts "eco: $far_sinks register clock pins over 60 um from their leaf driver buffered"
 # Port budgets count from the mean clock arrival at the registers
 read_flow_constraints
 
