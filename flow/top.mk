@@ -65,7 +65,9 @@ TOP_REPAIR ?= 0
 TOP_ROUTE1_END_ITER ?= 0
 TOP_ROUTE2_END_ITER ?=
 TOP_REPAIR_SETUP_MARGIN_PS ?= 10
-TOP_REPAIR_HOLD_MARGIN_PS ?= 5
+# Flat timing reads hold at the tiles' collection outputs about 3 ps worse
+# than the tile's FF view, so the final hold repair keeps 10 ps.
+TOP_REPAIR_HOLD_MARGIN_PS ?= 10
 TOP_REPAIR_END_ITER ?=
 ifeq ($(TOP_ECO_PASS),1)
 ifeq ($(TOP_TRIM),1)
@@ -104,7 +106,7 @@ TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_boun
 TOP_INPUTS_trim := $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/5_4_route.spef flow/top/trim.tcl flow/top/vt_trim.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_repair := $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/5_4_route.spef $(TOP_DIR)/hash/repair_settings flow/top/repair.tcl \
-	flow/common/eco_route.tcl \
+	flow/top/port_chains.tcl flow/common/eco_route.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 

@@ -53,6 +53,15 @@ if {[llength $unwired]} {
 # then reported 117,054 violations at 40% of its first iteration
 # (runs/top_ring_fence.rst).
 global_route -start_incremental
+
+# Move setup-critical port loads ahead of their hold buffers
+# Only loads that keep the hold margin after the move are moved, and their
+# nets are routed again below.
+source [file dirname [info script]]/port_chains.tcl
+set port_ports {s_act_valid s_wgt_valid m_res_ready drain_valid drain_tile[0] drain_tile[1] drain_tile[2] drain_tile[3]}
+set port_loads [unshare_port_chains repair $port_ports 30.0 $::env(REPAIR_HOLD_MARGIN_PS)]
+report_worst_slack -max -digits 1
+
 set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 10
@@ -75,7 +84,7 @@ report_worst_slack -min -digits 1
 # Place the new and resized cells only
 lassign [eco_place_new $block $old_cells $legalize_reach] new_cells resized
 puts "repair: [llength $new_cells] cells added, [llength $resized] resized"
-set taken [eco_take_up [concat $new_cells $resized]]
+set taken [eco_take_up [concat $new_cells $resized $port_loads]]
 puts "repair: wires of $taken more nets on those cells taken up"
 puts "repair: [llength [eco_unwired_nets $block]] signal nets without a wire before global routing"
 global_route -end_incremental -congestion_report_file $build_dir/reports/${to_stage}_congestion.rpt
