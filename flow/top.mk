@@ -55,9 +55,12 @@ endef
 # (5_6_repair) repairs slew, capacitance, setup and hold on the trimmed
 # top's final parasitics, legalizes the new cells alone and routes only the
 # nets that changed. It is off by default (TOP_REPAIR=1 adds it) until its
-# detailed routing has run to the end on a top: on the trimmed top of
-# runs/top_trim_margin.rst its first iteration left 3,135 violations in
-# 20 minutes with a peak of 28 GB, so the stage must run alone.
+# detailed routing has run to the end on a top. Each of its router
+# iterations takes about 20 minutes at a peak of 28 GB, so the stage must
+# run alone, and on the top of 8305ca6 the router stopped at the start of
+# its third iteration with DRT-1231 on an untouched register's pin
+# (runs/top_bypass_gates.rst), after which each try starts again from the
+# first iteration.
 # TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
@@ -99,7 +102,7 @@ TOP_INPUTS_global_route := $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_
 TOP_INPUTS_route := $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/hash/route_bounds flow/top/route_detail.tcl \
 	$(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_eco := $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/eco.tcl flow/top/clock_trunk.tcl \
-	flow/top/clock_balance.tcl $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
+	flow/top/clock_balance.tcl flow/top/port_chains.tcl $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_global_reroute := $(TOP_DIR)/5_2_eco.odb flow/top/route_global.tcl $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_reroute := $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_bounds flow/top/route_detail.tcl \
 	$(TOP_SDC) $(TOP_COMMON)

@@ -61,6 +61,19 @@ report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 report_worst_slack -max -digits 1
 repair_timing -hold -hold_margin 25 -allow_setup_violations -max_buffer_percent 100
+
+# Move setup-critical port loads ahead of the hold buffers
+# The hold buffers that a stream or drain port register needs against its
+# port budget sit on the port's net ahead of every load, so the logic behind
+# the port pays their delay on its setup path. A load under 30 ps of setup
+# slack moves to the earliest net of the chain at which it keeps the 25 ps
+# hold margin. The wires are taken up below, so the moved loads are routed
+# with the rest.
+source [file dirname [info script]]/port_chains.tcl
+unshare_port_chains eco {s_act_valid s_wgt_valid m_res_ready drain_valid drain_tile[0] drain_tile[1]
+    drain_tile[2] drain_tile[3]} 30.0 25.0
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
