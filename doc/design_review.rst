@@ -134,9 +134,9 @@ folder and the README, or says that the run has not been made.
      - Estimate corrected at the first synthesis; room for hold buffers in
        the channels between SRAM pairs.
      - top synthesis and post-tree cell counts
-     - 35,977 at synthesis in the sign-off count, 52,376 placed, 63,273
-       after the tree and 78,215 after the ECO's 1,380 slew and 13,594 hold
-       buffers (runs/top_reset_mend.rst)
+     - 34,347 at synthesis in the sign-off count, buffers and ties aside,
+       52,432 placed, 63,340 after the tree and 78,848 after the ECO's
+       1,440 slew and 14,077 hold buffers (runs/top_port_unshare.rst)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor

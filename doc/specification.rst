@@ -621,9 +621,9 @@ lanes take about 930 cells each, so twelve lanes would save about 3,700 cells
 and still leave the tile 22% over the first estimate, while needing a byte
 realigner on the broadcast path and a value ring interleaved by channel word.
 ``LANES`` is therefore 16, and the tile's planned size is 38,000 cells. The
-top's own logic holds 35,977 cells after synthesis in sign-off's count, 12,625
-of them flops, against the 32,000 planned. Without buffers and ties it holds
-34,258, within the size check's bound of 48,000.
+top's own logic holds 34,347 cells after synthesis in sign-off's count,
+buffers and ties aside, 12,626 of them flops, against the 32,000 planned and
+within the size check's bound of 48,000.
 
 .. list-table::
    :header-rows: 1

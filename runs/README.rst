@@ -478,3 +478,23 @@ record of each run that decided something is in this folder.
      - 0 (second pass unbounded, 0 violations)
      - 0 router violations, LVS clean at sign-off, DRC not run
      - 12,552.7
+   * - top_bypass_gates
+     - top
+     - 8305ca6 (tile of c5842f0)
+     - GDS from the trim (flow 5300434); repair ECO stopped in detailed routing; sign-off run ended by a machine change after its function items
+     - -26.4 (flow, after the trim), -17.14 (flat timing, SS)
+     - -0.03 (flow)
+     - -13.1 (flow, test pins free), +6.51 at SS (flat timing)
+     - 0 (second pass unbounded, 0 violations)
+     - 0 router violations, DRC not run
+     - not kept
+   * - top_port_unshare
+     - top
+     - 8305ca6 (tile of c5842f0)
+     - GDS and sign-off run of every check but drc (flow ec277ea)
+     - -4.2 func and capture (sign-off, SS), +5.15 (flat timing, SS)
+     - -0.004
+     - +8.2 at SS, met at TT, -11.1 at FF (sign-off, 35 endpoints)
+     - 0 (second pass unbounded, 0 violations)
+     - 0 router violations, LVS clean at sign-off, DRC not run
+     - 12,586.2

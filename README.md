@@ -10,32 +10,33 @@ the spine of the top (`cae_top`), which holds the sequencer, the AXI4-Lite
 registers, the stream interfaces, the broadcast and collection networks and
 eight 256 x 128 SRAMs.
 
-![Top of af4f74a on the 60% tile, routed](runs/cae_top_routed.png)
+![Top of 8305ca6 on the 60% tile, routed](runs/cae_top_routed.png)
 
 The design is **not signed off**. The tile (`cae_tile`, 67.5 x 135.0 um at
 `c5842f0`) gives **SIGNOFF PASS** in its full sign-off run with `--record`,
-its die area goal met. The latest top (RTL `af4f74a`, which mends the reset
-assertion of the AXI4-Lite outputs and of the broadcast network, on that
-tile and the flow of `108ffe6`, `runs/top_reset_mend.rst`) routes with no
-router violation. In a sign-off run of every check but DRC, mutants and
-coverage (coverage and mutants pass in a run of their own on the same RTL and
-testbench) it passes routing, LVS, IR drop, equivalence, gate simulation,
-bench, crossings, placement, grid, power, levels and goals, and misses
-setup in functional mode by 29.4 ps at SS (3 port endpoints of
-`s_act_valid`), setup in capture mode by 131.3 ps (the test-mode reset
-bypass into the input memory), hold by 1.6 ps at FF (1 endpoint), slew at
-94 pins at SS and two register clock pins' slew at TT (91.65 ps against
-60 ps). These stand in `signoff/pending`, each row keyed to the
-sign-off items that fail.
+its die area goal met. The latest top (RTL `8305ca6`, with a test-mode
+bypass gate in each reset stage and stream counters that count a beat one
+cycle after its handshake, on that tile and the flow of `ec277ea`,
+`runs/top_port_unshare.rst`) routes with no router violation. In a
+sign-off run of every check but DRC it passes function (bench, coverage,
+mutants, gate simulation, equivalence, crossings), LVS, IR drop,
+placement, grid, power, clock skew and clock pin slew, and constraints,
+and misses setup by 4.2 ps at SS
+on one endpoint in functional and capture mode (`drain_tile[3]` to
+`drain.ready_q`), hold by 11.1 ps at FF on 35 endpoints in every mode,
+and slew at 94 pins at SS, 62 at TT and 58 at FF (worst 0.549 ns
+against 0.32 ns). Register clock pin slew now passes (43.7 ps at TT).
+These stand in `signoff/pending`, each row keyed to the sign-off item
+that fails. The run's routing, levels and goals items had not reported
+when this was written; the slew figures come from its timing reports.
 
 ## Targets and results
 
 Figures from the latest runs: the tile of `c5842f0` (RTL `2aa9cc1`, tile
 unchanged since `1399c7f`) and its full sign-off run with `--record`
-(`runs/tile_outline.rst`, repeated with the same figures in
-`runs/top_reset_mend.rst`), and the top of RTL `af4f74a` on the flow of
-`108ffe6`, built against that tile, with its sign-off run of every check
-but DRC, mutants and coverage (`runs/top_reset_mend.rst`). Rows whose
+(`runs/tile_outline.rst`), and the top of RTL `8305ca6` on the flow of
+`ec277ea`, built against that tile, with its sign-off run of every check
+but DRC and its own checks (`runs/top_port_unshare.rst`). Rows whose
 item that run did not reach give the earlier top of
 `runs/top_ring_fence.rst` (flow `e3b01a4`). Tile figures and the earlier
 top's are also in `runs/signoff.csv`. Figures that rest on the
@@ -43,22 +44,22 @@ typical-only SRAM model (power, IR drop, SRAM paths) are estimates.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top -29.4 ps at sign-off in functional mode (3 port endpoints of `s_act_valid`, TNS -46.4 ps) and -131.3 ps in capture mode (9 endpoints, the test-mode reset bypass), internal paths met | runs/tile_outline.rst, runs/top_reset_mend.rst |
-| Hold at SS and FF | 0 ps | tile +7.6 ps; top met at SS and TT, -1.6 ps at FF (1 endpoint, `command_queue_reset.stage` to `command_queue.queue.count[1]`) | runs/tile_outline.rst, runs/top_reset_mend.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top -4.2 ps at sign-off in functional and capture mode (1 endpoint, `drain_tile[3]` to `drain.ready_q`), +5.15 ps in flat timing | runs/tile_outline.rst, runs/top_port_unshare.rst |
+| Hold at SS and FF | 0 ps | tile +7.6 ps; top met at SS (+8.2 ps) and TT, -11.1 ps at FF in every mode (35 endpoints, TNS -120.5 ps, worst the scan hop `collect.bank_data[1098]` to `collect.bank_data[1093]`) | runs/tile_outline.rst, runs/top_port_unshare.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile | bench run `drain`, table below |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,235 routed | runs/tile_outline.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 35,977 at synthesis in sign-off's count (its size check passes), 78,215 routed | runs/top_reset_mend.rst |
-| SLVT share | 28% | tile 0.0%; top 5.4% | runs/tile_outline.rst, runs/top_reset_mend.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 34,347 at synthesis without buffers and ties in sign-off's count (its size check passes, bound 48,000), 78,848 routed | runs/top_port_unshare.rst |
+| SLVT share | 28% | tile 0.0%; top 5.6% | runs/tile_outline.rst, runs/top_port_unshare.rst |
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
-| Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.40%, VSS 1.26% | runs/tile_outline.rst, runs/top_reset_mend.rst |
-| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: setup, hold, slew and two clock pins' slew open (pending rows), routing and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_reset_mend.rst |
+| Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.26%, VSS 1.17% (estimates) | runs/tile_outline.rst, runs/top_port_unshare.rst |
+| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: setup, hold at FF and slew open (pending rows), router violations 0 and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_port_unshare.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
 `m_res_data` with the result FIFO empty (`scripts/drain_table.sh` on the
-RTL and testbench of `af4f74a`). A beat that waits behind
+RTL and testbench of `8305ca6`). A beat that waits behind
 beats in the FIFO takes one cycle more for each, up to 21 cycles with the
 FIFO full (*Siljan-CAE integration notes*, Drain port):
 
@@ -86,48 +87,45 @@ Closed: the specification, interface, integration notes and review table
 `runs/`), the self-checking testbench (ten runs, all passing, the `resets`
 run with an operation in flight at a core reset and the `axi` run with a
 response waiting at an AXI4-Lite reset), the reset skew runs
-(`make bench-skew`, eight patterns, all passing), coverage and the mutant
-bars (tile 29 of 30 and 20 of 20, survivors in `runs/mutants.rst`; the
-top's coverage and mutant items pass again on the RTL and testbench of
-`af4f74a`), the tile as a whole (SIGNOFF PASS at 60% utilization), the
-hand-off views with their read-back (`make views`), and CI
-(`bash .ci/run`, nine steps), which passes in a fresh clone with an empty
-HOME at `ab348e2`. On the top of `runs/top_reset_mend.rst` the scan shift
-simulation passes through all 36 chains, the SLVT share is 5.4% and the
-drain table gives 11 cycles for every tile.
+(`make bench-skew`, eight patterns, all passing), the four-state check
+(`make xcheck`), coverage and the mutant bars (tile 29 of 30 and 20 of 20;
+top 28 of 30 and 17 of 20 on the RTL and testbench of `8305ca6`;
+survivors in `runs/mutants.rst`), the tile as a whole (SIGNOFF PASS at 60%
+utilization), the hand-off views with their read-back (`make views`), and
+CI (`bash .ci/run`, nine steps), which passes in a fresh clone with an
+empty HOME at `ec277ea`. On the top of `runs/top_port_unshare.rst` the
+scan shift simulation passes through all 36 chains, the SLVT share is
+5.6%, the drain table gives 11 cycles for every tile, every test-mode
+reset bypass path meets setup, and flat timing meets setup at SS
+(+5.15 ps) with a core skew of 52.3 ps at SS and 79.2 ps at FF across the
+tile boundary.
 
 Open, each listed in `signoff/pending`:
 
-- the top's setup in functional mode: -29.4 ps at SS on three port
-  endpoints of `s_act_valid` (`activation_input.remaining[8]`, `[5]`,
-  `[7]`), whose input path carries hold buffers because its registers are
-  clocked early against the port budget. The trim, which swaps flavours
-  only, has no cell left to swap there;
-- the top's setup in capture mode: -131.3 ps at SS on nine endpoints of
-  the test-mode reset bypass, worst `rst_n` to
-  `input_memory.row_valid_delay[2]`. Synthesis shares one
-  `~rst_n & test_mode` term among every reset stage's multiplexer, and its
-  net runs from the spine centre to the west end in 1.3 ns; a multiplexer
-  cell in each stage on the port's own net would follow the `RESETN` tree
-  (790 ps), and needs a new layout;
-- the top's hold: -1.6 ps at FF on one endpoint
-  (`command_queue_reset.stage` to `command_queue.queue.count[1]`);
-- the top's slew: 94 pins at SS, 59 at TT and 60 at FF (worst `_45012_/A`
-  at 0.558 ns against 0.32 ns);
-- the repair ECO that would add delay cells and buffers on the routed top
+- the top's setup: -4.2 ps at SS in functional and capture mode on one
+  endpoint, `drain_tile[3]` to `drain.ready_q`. The ECO moved that load
+  ahead of the port's hold buffers onto the port's input buffer, a `BUFx2`
+  at the east edge that now drives 29.6 fF across about 140 um, and every
+  cell of the path is already SLVT. Sizing that buffer up, or taking out
+  the three hold buffers ahead of it (117 ps of hold slack left at FF),
+  needs an ECO on the routed top;
+- the top's hold at FF: -11.1 ps on 35 endpoints in every mode (TNS
+  -120.5 ps), worst the scan hop `collect.bank_data[1098]` to
+  `collect.bank_data[1093]` between two clock branches; hold at SS and TT
+  is met. The trim has no cell left to slow on these paths;
+- the top's slew: 94 pins at SS, 62 at TT and 58 at FF (worst `wire23020/A`,
+  the input of a wire buffer that the ECO added, at 0.549 ns against
+  0.32 ns); capacitance and fanout pass. The trim has no faster driver
+  for 93 of them;
+- the repair ECO that adds delay cells and buffers on the routed top
   (`TOP_REPAIR=1`, `flow/top/repair.tcl`, off by default, runs at this
   commit) places them and routes them globally, but its detailed routing
   has not yet run to the end on a top: on the top of
-  `runs/top_trim_margin.rst` its first iteration left 3,135 violations in
-  20 minutes with a peak of 28 GB;
-- flat timing: setup -17.3 ps at SS in functional mode (the `s_act_valid`
-  path) and -131.3 ps in capture mode (the reset bypass), hold -4.9 ps at
-  FF (TNS -70.9 ps, worst `tiles[11].row_tile/collect_data[70]` to
-  `collect.bank_data[1478]`); the core skew across the tile boundary is
-  86.3 ps, within 100 ps;
-- the top's clock pin slew: two register clock pins over 60 ps at TT,
-  worst `input_memory.row_valid_delay[2]_reg` at 91.65 ps, which the
-  trim's rule for slow clock pins did not bring under;
+  `runs/top_bypass_gates.rst` the router stopped at the start of its third
+  iteration with DRT-1231 on a register pin that the ECO had not touched,
+  after about 20 minutes and a peak of 28 GB per iteration;
+- flat timing: hold -11.15 ps at FF (TNS -222.2 ps in functional mode,
+  worst the same scan hop as at sign-off); setup and the core skew are met;
 - no scan lockup latches: chains that cross clock branches are repaired
   for hold by buffers only.
 
@@ -152,9 +150,9 @@ Make `build` a link to a folder with room for several gigabytes.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make tile` | the tile from RTL to GDS and its views |
 | `make tile-abstract` then `make top TOP_TILE_VIEWS_DIR=build/cae_tile/abstract` | the top against the globally routed tile's abstract, while the tile is routed in detail; its finish stage needs the tile's final GDS |
-| `make top` | the top from RTL to GDS: a first routing pass bounded at iteration 0 (`TOP_ROUTE1_END_ITER`), the repair ECO, a second pass with no bound (`TOP_ROUTE2_END_ITER` empty), the trim (setup, clock pin slew, net slew and hold repaired by flavour swaps, which keep every wire) and the finish stage (`top-route`, `top-eco`, `top-reroute`, `top-trim`, `top-finish`); about 2 h 20 min from scan insertion |
+| `make top` | the top from RTL to GDS: a first routing pass bounded at iteration 0 (`TOP_ROUTE1_END_ITER`), the repair ECO, the ECO's move of setup-critical port loads ahead of their hold buffers, a second pass with no bound (`TOP_ROUTE2_END_ITER` empty), the trim (setup, clock pin slew, net slew and hold repaired by flavour swaps, which keep every wire) and the finish stage (`top-route`, `top-eco`, `top-reroute`, `top-trim`, `top-finish`); about 2 h 20 min from scan insertion |
 | `make top TOP_ECO_PASS=0` | one routing pass, finished from `5_route`, with no repair after the tree |
-| `make top TOP_REPAIR=1` | adds the final repair ECO on the routed top (`top-repair`) between the trim and the finish stage: new cells legalized alone, only the changed nets routed; its detailed routing peaks at 28 GB and has not yet run to the end on a top (`runs/top_trim_margin.rst`) |
+| `make top TOP_REPAIR=1` | adds the final repair ECO on the routed top (`top-repair`) between the trim and the finish stage: new cells legalized alone, only the changed nets routed; its detailed routing peaks at 28 GB and has not yet run to the end on a top (`runs/top_bypass_gates.rst`) |
 | `make probe-congestion-top` | a short global routing of the clocked top, to judge placement changes |
 | `make views` | the hand-off views of both levels into `build/handoff/`, each read back first (`VIEWS_GIVEN=1` takes the final databases as they are) |
 | `make signoff` | both levels to GDS, their views, `signoff run` and the own checks |
