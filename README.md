@@ -21,9 +21,9 @@ cycle after its handshake, on that tile and the flow of `ec277ea`,
 sign-off run of every check but DRC it passes function (bench, coverage,
 mutants, gate simulation, equivalence, crossings), LVS, IR drop,
 placement, grid, power, clock skew and clock pin slew, and constraints,
-and misses setup by 4.2 ps at SS
-on one endpoint in functional and capture mode (`drain_tile[3]` to
-`drain.ready_q`), hold by 11.1 ps at FF on 35 endpoints in every mode,
+and misses setup by 4.2 ps at SS on one endpoint in functional and
+capture mode (`drain_tile[3]` to `drain.ready_q`), hold by 11.1 ps at FF
+on 35 endpoints in every mode,
 and slew at 94 pins at SS, 62 at TT and 58 at FF (worst 0.549 ns
 against 0.32 ns). Register clock pin slew now passes (43.7 ps at TT).
 These stand in `signoff/pending`, each row keyed to the sign-off item
