@@ -169,11 +169,20 @@ exceptions, constraints, SDC and IR drop pass. Antenna does not apply to
 the kit. The clocks item fails only on its pending row, which is now
 removed: the register clock pin that the ECO buffered
 (``input_memory.row_valid_delay[2]``) is no longer over the limit.
-The timing reports of the run give 94 pins over the slew limit at SS, 62
-at TT and 58 at FF, worst ``wire23020/A`` (the input of a wire buffer that
-the ECO added) at 0.549 ns against 0.32 ns, and no capacitance or fanout
-miss. The electrical, routing, levels and goals items had not reported
-when this record was written.
+The electrical item, open under its pending row, gives 93 pins over the
+slew limit at SS, 61 at TT and 57 at FF, worst ``wire23020/A`` (the input
+of a wire buffer that the ECO added) at 0.5486 ns against 0.32 ns, and no
+capacitance miss. Routing passes (0 violations, 0 opens, 0 shorts among
+84,518 signal nets) and so do the goals (4,096 projection cycles, 11 drain
+cycles, spread 0). The levels item fails::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail cae_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+since the tile was rebuilt in this build folder and no tile sign-off run
+was made on it in this session. The run ended with::
+
+   SIGNOFF FAIL cae_top (not signed off): 24 passed; failed: slack, clocks, levels; open: electrical; not applicable: antenna; not run: frozen, drc, rebuilt, faults, record
 
 Against the top of ``runs/top_reset_mend.rst``:
 
@@ -194,7 +203,7 @@ Against the top of ``runs/top_reset_mend.rst``:
      - -11.1 ps, 35 endpoints in every mode, TNS -120.5 ps
    * - pins over the slew limit at SS, TT and FF
      - 94, 59 and 60, worst 0.558 ns
-     - 94, 62 and 58, worst 0.549 ns
+     - 93, 61 and 57, worst 0.549 ns
    * - register clock pins over 60 ps at TT
      - 2, worst 91.65 ps
      - 0, worst 43.7 ps
@@ -208,7 +217,8 @@ Against the top of ``runs/top_reset_mend.rst``:
      - 86.3 ps
      - 52.3 ps at SS, 79.2 ps at FF
 
-Setup and clock pin slew are mended, and the capture-mode reset bypass
+Setup and clock pin slew are mended, and slew is one pin better at SS
+and three at FF but two worse at TT. The capture-mode reset bypass
 meets setup with 247 ps to spare at SS. Hold at FF is worse than on the top
 of ``af4f74a``: the ECO's hold repair stopped short of its 25 ps margin
 (``RSZ-0064``, +4.3 ps in its own view) and the second routing pass took

@@ -19,16 +19,18 @@ bypass gate in each reset stage and stream counters that count a beat one
 cycle after its handshake, on that tile and the flow of `ec277ea`,
 `runs/top_port_unshare.rst`) routes with no router violation. In a
 sign-off run of every check but DRC it passes function (bench, coverage,
-mutants, gate simulation, equivalence, crossings), LVS, IR drop,
+mutants, gate simulation, equivalence, crossings), routing, LVS, IR drop,
 placement, grid, power, clock skew and clock pin slew, and constraints,
 and misses setup by 4.2 ps at SS on one endpoint in functional and
 capture mode (`drain_tile[3]` to `drain.ready_q`), hold by 11.1 ps at FF
 on 35 endpoints in every mode,
-and slew at 94 pins at SS, 62 at TT and 58 at FF (worst 0.549 ns
+and slew at 93 pins at SS, 61 at TT and 57 at FF (worst 0.549 ns
 against 0.32 ns). Register clock pin slew now passes (43.7 ps at TT).
 These stand in `signoff/pending`, each row keyed to the sign-off item
-that fails. The run's routing, levels and goals items had not reported
-when this was written; the slew figures come from its timing reports.
+that fails. Routing (0 violations, opens or shorts) and goals pass; the
+levels item fails only because no tile sign-off run has judged the tile
+GDS rebuilt in this build folder (the tile's RTL and flow are those of
+`c5842f0`, whose own run gave SIGNOFF PASS).
 
 ## Targets and results
 
@@ -113,7 +115,7 @@ Open, each listed in `signoff/pending`:
   -120.5 ps), worst the scan hop `collect.bank_data[1098]` to
   `collect.bank_data[1093]` between two clock branches; hold at SS and TT
   is met. The trim has no cell left to slow on these paths;
-- the top's slew: 94 pins at SS, 62 at TT and 58 at FF (worst `wire23020/A`,
+- the top's slew: 93 pins at SS, 61 at TT and 57 at FF (worst `wire23020/A`,
   the input of a wire buffer that the ECO added, at 0.549 ns against
   0.32 ns); capacitance and fanout pass. The trim has no faster driver
   for 93 of them;
