@@ -53,14 +53,13 @@ endef
 # The trim ECO (5_5_trim) then repairs setup on the final parasitics by
 # flavour swaps alone, which keep every wire. The final repair ECO
 # (5_6_repair) repairs slew, capacitance, setup and hold on the trimmed
-# top's final parasitics, legalizes the new cells alone and routes only the
-# nets that changed. It is off by default (TOP_REPAIR=1 adds it) until its
-# detailed routing has run to the end on a top. Each of its router
-# iterations takes about 20 minutes at a peak of 28 GB, so the stage must
-# run alone, and on the top of 8305ca6 the router stopped at the start of
-# its third iteration with DRT-1231 on an untouched register's pin
-# (runs/top_bypass_gates.rst), after which each try starts again from the
-# first iteration.
+# top's final parasitics, legalizes the new cells alone, checks pin access
+# and routes the top's data nets again in detail (TOP_REPAIR_WIRES). It
+# runs to the end (about 75 minutes, peak 28 GB, so it must run alone), but
+# it is off by default (TOP_REPAIR=1 adds it): the router lays the clock
+# nets again too, and on the top of 8305ca6 the repaired top then missed
+# hold at FF by 18.9 ps and setup by 8.8 ps in the flow's view, against
+# -11.1 and -3.6 ps on the trimmed top (runs/top_repair_route.rst).
 # TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
@@ -68,10 +67,19 @@ TOP_REPAIR ?= 0
 TOP_ROUTE1_END_ITER ?= 0
 TOP_ROUTE2_END_ITER ?=
 TOP_REPAIR_SETUP_MARGIN_PS ?= 10
-# Flat timing reads hold at the tiles' collection outputs about 3 ps worse
-# than the tile's FF view, so the final hold repair keeps 10 ps.
-TOP_REPAIR_HOLD_MARGIN_PS ?= 10
+# Flat timing read hold at the tiles' collection outputs about 3 ps worse
+# than the tile's FF view, and on the top of 8305ca6 it read the worst hold
+# path within 0.1 ps of sign-off (runs/top_port_unshare.rst). The final
+# hold repair keeps 5 ps, which there covered 59 endpoints at FF, against
+# 187 with 10 ps, since each new cell adds nets for the router.
+TOP_REPAIR_HOLD_MARGIN_PS ?= 5
 TOP_REPAIR_END_ITER ?=
+# The wires that the repair ECO lays again: "changed" takes up only the
+# wires of the nets that the repairs change (on the top of 8305ca6 its
+# router stopped with DRT-1231 in each try); "data" takes up every wire but
+# the clock nets' and routes them again in detail along their global
+# routes, which stay those of the second pass except on the changed nets.
+TOP_REPAIR_WIRES ?= data
 ifeq ($(TOP_ECO_PASS),1)
 ifeq ($(TOP_TRIM),1)
 ifeq ($(TOP_REPAIR),1)
@@ -127,7 +135,7 @@ $(TOP_DIR)/hash/settings: FORCE
 # The final repair ECO's margins and router bound, which it hashes
 $(TOP_DIR)/hash/repair_settings: FORCE
 	@mkdir -p $(@D)
-	@echo "TOP_REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN_PS) TOP_REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) TOP_REPAIR_END_ITER=$(TOP_REPAIR_END_ITER)" > $@.new
+	@echo "TOP_REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN_PS) TOP_REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) TOP_REPAIR_END_ITER=$(TOP_REPAIR_END_ITER) TOP_REPAIR_WIRES=$(TOP_REPAIR_WIRES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The router's bound in each pass, which the routing stages hash
@@ -208,7 +216,7 @@ $(TOP_DIR)/5_6_repair.odb: $(TOP_DIR)/hash/repair
 	$(call top_run,5_6_repair,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
 		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) REPAIR_FROM=5_5_trim REPAIR_SPEF=5_4_route \
 		REPAIR_TO=5_6_repair REPAIR_THREADS=14 REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN_PS) \
-		REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) REPAIR_END_ITER=$(TOP_REPAIR_END_ITER) \
+		REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) REPAIR_END_ITER=$(TOP_REPAIR_END_ITER) REPAIR_WIRES=$(TOP_REPAIR_WIRES) \
 		$(call top_openroad,repair))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 # REPAIR_FROM is the routed stage to repair, REPAIR_SPEF its parasitics and
 # REPAIR_TO the stage written, as the make file sets them.
 foreach name {REPAIR_FROM REPAIR_SPEF REPAIR_TO REPAIR_THREADS REPAIR_SETUP_MARGIN_PS
-        REPAIR_HOLD_MARGIN_PS REPAIR_END_ITER} {
+        REPAIR_HOLD_MARGIN_PS REPAIR_END_ITER REPAIR_WIRES} {
     if {![info exists ::env($name)]} {
         error "repair: $name is not set"
     }
@@ -34,6 +34,8 @@ report_stage ${to_stage}_before
 # Note each cell's master and place before the repair; every signal net
 # must have its wire
 set old_cells [eco_note_cells $block]
+set no_access [eco_pins_without_access $block 0]
+puts "repair: [llength $no_access] signal pins had no access point in the routed database"
 set unwired [eco_unwired_nets $block]
 if {[llength $unwired]} {
     error "repair: [llength $unwired] signal nets have no wire in $::env(REPAIR_FROM), such as [lrange $unwired 0 4]"
@@ -88,6 +90,54 @@ set taken [eco_take_up [concat $new_cells $resized $port_loads]]
 puts "repair: wires of $taken more nets on those cells taken up"
 puts "repair: [llength [eco_unwired_nets $block]] signal nets without a wire before global routing"
 global_route -end_incremental -congestion_report_file $build_dir/reports/${to_stage}_congestion.rpt
+set unwired_count [llength [eco_unwired_nets $block]]
+puts "repair: $unwired_count signal nets without a wire after global routing"
+set blocked [eco_clear_access $block $old_cells [concat $new_cells $resized] $no_access $legalize_reach 1.0 3 3]
+if {[llength $blocked]} {
+    puts "repair: [llength $blocked] pins lost their access points and no changed cell stands beside them"
+}
+# Global routing may take up only the wires of the nets that changed
+set signal_count [llength [eco_signal_nets $block]]
+set unwired_count [llength [eco_unwired_nets $block]]
+if {$unwired_count > $signal_count / 20} {
+    error "repair: $unwired_count of $signal_count signal nets have no wire before detailed routing"
+}
+
+# Take up the data wires where the top's data nets are routed again
+# Routing only the changed nets stopped twice with DRT-1231 at the start of
+# the router's third iteration (its last that rips up every net in a
+# worker, offset by five global routing cells), on untouched register pins
+# (collect.bank_data[151]_reg/D, then collect.bank_data[1364]_reg/SE) that
+# no new cell stands beside, after about 40 minutes each time
+# (runs/top_repair_route.rst). The second routing pass, which laid every
+# wire along the same global routes, passed that iteration. With "data",
+# every wire but the clock nets' is taken up and laid again along its
+# global route. The router's first three iterations still rip up and lay
+# again the clock wires in their workers: on the top of 8305ca6 the
+# axi_clk root net from clk_delay_355 to clkbuf_0_axi_clk came out 22 ps
+# faster at FF either way, and hold from the AXI4-Lite registers into the
+# command queue then missed by 18.9 ps.
+switch -- $::env(REPAIR_WIRES) {
+    changed {}
+    data {
+        set taken 0
+        set kept 0
+        foreach net [eco_signal_nets $block] {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                incr kept
+                continue
+            }
+            odb::dbWire_destroy $wire
+            incr taken
+        }
+        puts "repair: $taken more data wires taken up, $kept clock wires kept"
+    }
+    default {
+        error "repair: REPAIR_WIRES is $::env(REPAIR_WIRES), not changed or data"
+    }
+}
 
 # Lay the nets without a wire; every other wire stays as routed
 set route_bound {}
