@@ -498,3 +498,13 @@ record of each run that decided something is in this folder.
      - 0 (second pass unbounded, 0 violations)
      - 0 router violations, LVS clean at sign-off, DRC not run
      - 12,586.2
+   * - top_repair_route
+     - top
+     - 8305ca6 (tile of c5842f0)
+     - repair ECO on the trimmed top of top_port_unshare, routed to the end; not the product, no sign-off run (top finished again from the trim)
+     - -8.8 (flow's view, SS)
+     - -0.016
+     - -18.9 at FF (flow's view, 115 endpoints)
+     - not read
+     - 0 router violations after seven iterations; DRC not run
+     - 12,608.2

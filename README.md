@@ -27,10 +27,12 @@ on 35 endpoints in every mode,
 and slew at 93 pins at SS, 61 at TT and 57 at FF (worst 0.549 ns
 against 0.32 ns). Register clock pin slew now passes (43.7 ps at TT).
 These stand in `signoff/pending`, each row keyed to the sign-off item
-that fails. Routing (0 violations, opens or shorts) and goals pass; the
-levels item fails only because no tile sign-off run has judged the tile
-GDS rebuilt in this build folder (the tile's RTL and flow are those of
-`c5842f0`, whose own run gave SIGNOFF PASS).
+that fails. Routing (0 violations, opens or shorts) and goals pass, and
+the levels item passes against the tile's own sign-off run on the tile
+GDS rebuilt in this build folder (SIGNOFF PASS, `runs/top_repair_route.rst`).
+The repair ECO (`TOP_REPAIR=1`) now routes to the end, but the top that
+it gives misses hold and setup by more in the flow's view (-18.9 and
+-8.8 ps), so it is not the product (`runs/top_repair_route.rst`).
 
 ## Targets and results
 
@@ -120,12 +122,16 @@ Open, each listed in `signoff/pending`:
   0.32 ns); capacitance and fanout pass. The trim has no faster driver
   for 93 of them;
 - the repair ECO that adds delay cells and buffers on the routed top
-  (`TOP_REPAIR=1`, `flow/top/repair.tcl`, off by default, runs at this
-  commit) places them and routes them globally, but its detailed routing
-  has not yet run to the end on a top: on the top of
-  `runs/top_bypass_gates.rst` the router stopped at the start of its third
-  iteration with DRT-1231 on a register pin that the ECO had not touched,
-  after about 20 minutes and a peak of 28 GB per iteration;
+  (`TOP_REPAIR=1`, `flow/top/repair.tcl`, off by default) routes to the
+  end when it lays every data wire again (`TOP_REPAIR_WIRES=data`, 72
+  minutes, 0 router violations): routing the changed nets alone stopped
+  with DRT-1231 on untouched register pins at the start of the router's
+  third iteration. On the top of `runs/top_repair_route.rst` it added 214
+  cells and halved the slew misses (52 pins at SS in the flow's view), but
+  the router laid the `axi_clk` root net again 22 ps faster at FF, so hold
+  from the AXI4-Lite registers into the command queue missed by 18.9 ps,
+  and a broadcast hop missed setup by 8.8 ps; no sign-off run was made on
+  it, and the top stays the trimmed one;
 - flat timing: hold -11.15 ps at FF (TNS -222.2 ps in functional mode,
   worst the same scan hop as at sign-off); setup and the core skew are met;
 - no scan lockup latches: chains that cross clock branches are repaired
