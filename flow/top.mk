@@ -54,16 +54,17 @@ endef
 # flavour swaps alone, which keep every wire. The final repair ECO
 # (5_6_repair) repairs slew, capacitance, setup and hold on the trimmed
 # top's final parasitics, legalizes the new cells alone, checks pin access
-# and routes the top's data nets again in detail (TOP_REPAIR_WIRES). It
-# runs to the end (about 75 minutes, peak 28 GB, so it must run alone), but
-# it is off by default (TOP_REPAIR=1 adds it): the router lays the clock
-# nets again too, and on the top of 8305ca6 the repaired top then missed
-# hold at FF by 18.9 ps and setup by 8.8 ps in the flow's view, against
-# -11.1 and -3.6 ps on the trimmed top (runs/top_repair_route.rst).
+# and routes the top's data nets again in detail (TOP_REPAIR_WIRES), about
+# 75 minutes at a peak of 28 GB, so it must run alone. The router lays the
+# clock nets again too, which moves clock arrivals by up to 22 ps at FF, so
+# a second trim (5_7_trim) follows on the repaired top's own parasitics: it
+# also slows the delay chain of the axi_clk branch while hold into the core
+# clock misses, and the clock leaf of registers that still miss setup
+# (runs/top_repair_route.rst). TOP_REPAIR=0 finishes from the first trim.
 # TOP_TRIM=0 finishes from 5_4_route.
 TOP_ECO_PASS ?= 1
 TOP_TRIM ?= 1
-TOP_REPAIR ?= 0
+TOP_REPAIR ?= 1
 TOP_ROUTE1_END_ITER ?= 0
 TOP_ROUTE2_END_ITER ?=
 TOP_REPAIR_SETUP_MARGIN_PS ?= 10
@@ -83,7 +84,7 @@ TOP_REPAIR_WIRES ?= data
 ifeq ($(TOP_ECO_PASS),1)
 ifeq ($(TOP_TRIM),1)
 ifeq ($(TOP_REPAIR),1)
-TOP_ROUTED := 5_6_repair
+TOP_ROUTED := 5_7_trim
 else
 TOP_ROUTED := 5_5_trim
 endif
@@ -118,6 +119,8 @@ TOP_INPUTS_trim := $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/5_4_route.spef flow/top/t
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_repair := $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/5_4_route.spef $(TOP_DIR)/hash/repair_settings flow/top/repair.tcl \
 	flow/top/port_chains.tcl flow/common/eco_route.tcl \
+	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
+TOP_INPUTS_retrim := $(TOP_DIR)/5_6_repair.odb $(TOP_DIR)/5_6_repair.spef flow/top/trim.tcl flow/top/vt_trim.tcl \
 	$(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF) $(TOP_SDC) $(TOP_COMMON)
 TOP_INPUTS_finish := $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS) flow/top/finish.tcl $(TOP_SDC) $(TOP_COMMON)
 
@@ -163,6 +166,7 @@ $(TOP_DIR)/hash/global_reroute: $(TOP_DIR)/5_2_eco.odb
 $(TOP_DIR)/hash/reroute: $(TOP_DIR)/5_3_global_route.odb $(TOP_DIR)/hash/route_bounds
 $(TOP_DIR)/hash/trim: $(TOP_DIR)/5_4_route.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/repair: $(TOP_DIR)/5_5_trim.odb $(TOP_DIR)/hash/repair_settings $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
+$(TOP_DIR)/hash/retrim: $(TOP_DIR)/5_6_repair.odb $(TOP_TILE_FINAL_LIB_SS) $(TOP_TILE_FINAL_LIB_FF)
 $(TOP_DIR)/hash/finish: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/hash/settings $(TOP_TILE_GDS)
 
 # Stages
@@ -209,7 +213,8 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/hash/reroute
 # Trim ECO on the second pass: flavour swaps, no routing
 $(TOP_DIR)/5_5_trim.odb: $(TOP_DIR)/hash/trim
 	$(call top_run,5_5_trim,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
-		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) $(call top_openroad,trim))
+		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) TRIM_FROM=5_4_route TRIM_TO=5_5_trim \
+		$(call top_openroad,trim))
 
 # Final repair ECO on the trimmed top: only the touched nets routed again
 $(TOP_DIR)/5_6_repair.odb: $(TOP_DIR)/hash/repair
@@ -218,6 +223,12 @@ $(TOP_DIR)/5_6_repair.odb: $(TOP_DIR)/hash/repair
 		REPAIR_TO=5_6_repair REPAIR_THREADS=14 REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN_PS) \
 		REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN_PS) REPAIR_END_ITER=$(TOP_REPAIR_END_ITER) REPAIR_WIRES=$(TOP_REPAIR_WIRES) \
 		$(call top_openroad,repair))
+
+# Second trim on the repaired top, by flavour swaps alone
+$(TOP_DIR)/5_7_trim.odb: $(TOP_DIR)/hash/retrim
+	$(call top_run,5_7_trim,TILE_LIB_SS=$(abspath $(TOP_TILE_FINAL_LIB_SS)) \
+		TILE_LIB_FF=$(abspath $(TOP_TILE_FINAL_LIB_FF)) TRIM_FROM=5_6_repair TRIM_TO=5_7_trim TRIM_CLOCK_CHAIN="axi_clk clk" TRIM_LEAF_SWAPS=4 \
+		$(call top_openroad,trim))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/hash/finish
 	$(call top_run,6_final,FINISH_FROM=$(TOP_ROUTED) $(call top_openroad,finish))
@@ -238,7 +249,7 @@ probe-congestion-top: $(TOP_DIR)/4_cts.odb
 	$(TOP_ENV) openroad -no_init -exit -threads 4 scripts/congestion_probe.tcl
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-cts top-global-route \
-	top-route top-eco top-reroute top-trim top-repair top-finish check-floorplan-tile check-floorplan-top \
+	top-route top-eco top-reroute top-trim top-repair top-retrim top-finish check-floorplan-tile check-floorplan-top \
 	probe-congestion-top FORCE
 FORCE:
 
@@ -255,6 +266,7 @@ top-eco: $(TOP_DIR)/5_2_eco.odb
 top-reroute: $(TOP_DIR)/5_4_route.odb
 top-trim: $(TOP_DIR)/5_5_trim.odb
 top-repair: $(TOP_DIR)/5_6_repair.odb
+top-retrim: $(TOP_DIR)/5_7_trim.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Tile abstract after global routing, one corner a session

@@ -3,10 +3,19 @@
 source [file dirname [info script]]/open.tcl
 
 set ::clock_tree_built 1
-open_top_stage 5_4_route {SS FF}
+# TRIM_FROM is the routed stage that the trim reads, with its parasitics,
+# and TRIM_TO the stage written; the make file sets them.
+foreach name {TRIM_FROM TRIM_TO} {
+    if {![info exists ::env($name)]} {
+        error "trim: $name is not set"
+    }
+}
+set from_stage $::env(TRIM_FROM)
+set to_stage $::env(TRIM_TO)
+open_top_stage $from_stage {SS FF}
 set block [ord::get_db_block]
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_4_route.spef
+    read_spef -corner $corner $build_dir/$from_stage.spef
 }
 # Port budgets count from the register whose clock arrival is nearest the
 # mean, which the constraints pick when they are read: read before the
@@ -16,10 +25,10 @@ foreach corner {SS FF} {
 # parasitics, which are then read again for the loads that they set.
 read_flow_constraints
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_4_route.spef
+    read_spef -corner $corner $build_dir/$from_stage.spef
 }
 set_thread_count 12
-report_stage 5_5_trim_before
+report_stage ${to_stage}_before
 
 # Note each cell's footprint and place as routed
 # The cell flavours differ only in their threshold implant, so a cell that
@@ -57,6 +66,14 @@ set clock_count [clock_slew_swaps 78.0]
 repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp
 report_worst_slack -max -digits 1
+# With TRIM_LEAF_SWAPS set (the second trim), registers that still miss
+# setup get a slower clock leaf where hold allows: on the repaired top of
+# 8305ca6 drain_valid to drain.ready_q missed by 6.4 ps with every cell of
+# its data path already SLVT (runs/top_repair_route.rst).
+set leaf_count 0
+if {[info exists ::env(TRIM_LEAF_SWAPS)] && $::env(TRIM_LEAF_SWAPS) ne ""} {
+    set leaf_count [leaf_setup_swaps 5 $::env(TRIM_LEAF_SWAPS)]
+}
 
 # Repair slew and hold by flavour swaps
 # On the top of 2aa9cc1 the second routing pass left slew misses at 153 pins
@@ -69,11 +86,24 @@ report_worst_slack -max -digits 1
 # with 15 ps of hold slack left, a cell slowed only with 30 ps of setup slack
 # left (a step costs a buffer about 5 to 10 ps at SS), and hold is repaired
 # to 5 ps, the margin that flat timing needs over a block alone.
-set slew_count [slew_swaps 15 3 $build_dir/reports/5_5_trim_slew.rpt]
-set hold_count [hold_swaps 5 30 2 8]
+set slew_count [slew_swaps 15 3 $build_dir/reports/${to_stage}_slew.rpt]
+# A clock branch late enough for hold into another clock's registers
+# On the repaired top of 8305ca6 the router laid the axi_clk root net again
+# 22 ps faster at FF, and hold from the AXI4-Lite registers into the
+# command queue missed by 18.9 ps with no data cell left to slow
+# (runs/top_repair_route.rst). TRIM_CLOCK_CHAIN, "from to" (the second
+# trim sets axi_clk clk), names a clock whose delay chain between its port
+# and its tree is slowed one buffer at a time while its paths into the
+# other clock miss hold.
+set hold_count 0
+if {[info exists ::env(TRIM_CLOCK_CHAIN)] && $::env(TRIM_CLOCK_CHAIN) ne ""} {
+    lassign $::env(TRIM_CLOCK_CHAIN) chain_from chain_to
+    incr hold_count [clock_chain_swaps $chain_from $chain_to 5 15 30 12]
+}
+incr hold_count [hold_swaps 5 30 2 8]
 # Tiles whose outputs still miss hold get a later clock
 incr hold_count [tile_branch_swaps 5 15 30 8]
-puts "trim: $clock_count clock slew, $slew_count slew and $hold_count hold swaps"
+puts "trim: $clock_count clock slew, $leaf_count clock leaf, $slew_count slew and $hold_count hold swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -117,8 +147,8 @@ foreach inst [$block getInsts] {
     }
 }
 set routed_db [odb::dbDatabase_create]
-if {[odb::read_db $routed_db $build_dir/5_4_route.odb] eq "NULL"} {
-    error "trim: cannot read $build_dir/5_4_route.odb"
+if {[odb::read_db $routed_db $build_dir/$from_stage.odb] eq "NULL"} {
+    error "trim: cannot read $build_dir/$from_stage.odb"
 }
 set routed_block [[$routed_db getChip] getBlock]
 proc wired_nets {block} {
@@ -152,11 +182,11 @@ foreach {name master} $swaps {
     }
 }
 puts "trim: [expr {[llength $swaps] / 2}] swaps made on the routed database, [llength $wired_after] nets keep their wires"
-odb::write_db $routed_db $build_dir/5_5_trim.odb
-puts "save: $build_dir/5_5_trim.odb"
+odb::write_db $routed_db $build_dir/$to_stage.odb
+puts "save: $build_dir/$to_stage.odb"
 
 # Time on the second pass's parasitics, which the swaps leave unchanged
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_4_route.spef
+    read_spef -corner $corner $build_dir/$from_stage.spef
 }
-report_stage 5_5_trim
+report_stage $to_stage

@@ -6,7 +6,10 @@
 # slowing cells of the failing paths (SLVT to LVT, LVT to RVT) where their
 # setup slack allows, and slew misses by speeding the driver of the failing
 # net (RVT to LVT, LVT to SLVT) where its hold slack allows. Clock network
-# cells are left alone, since a swap there moves every arrival below it.
+# cells are swapped only by the procedures that move one named branch (a
+# tile's clock branch, a clock's delay chain, a register's clock leaf),
+# since a swap there moves every arrival below it; each checks the paths
+# that the move affects.
 
 set vt_order {SL L R}
 
@@ -292,4 +295,119 @@ proc tile_branch_swaps {margin_ps hold_reserve_ps setup_reserve_ps max_swaps} {
         incr total $swaps
     }
     return $total
+}
+
+# Worst slack in ps of the paths launched by clock from (and captured by
+# clock to, unless to is ""), setup (max) or hold (min)
+proc clock_path_slack {side from to} {
+    set args [list -path_delay $side -from [get_clocks $from]]
+    if {$to ne ""} {
+        lappend args -to [get_clocks $to]
+    }
+    set worst 1e30
+    foreach path_end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Slow the delay chain ahead of a clock's tree while its paths into
+# another clock miss hold
+# The chain runs from the port of clock from through the clk_delay buffers
+# that each drive one load. They are made one flavour slower, one at a
+# time, nearest the port first, while the paths from clock from into clock
+# to miss hold by more than the margin, the paths from to into from keep
+# the hold reserve and every path that from launches keeps the setup
+# reserve. Every register of clock from moves alike, so paths inside it
+# keep their slack. Returns the number of swaps.
+proc clock_chain_swaps {from to margin_ps hold_reserve_ps setup_reserve_ps max_swaps} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [[$block findBTerm $from] getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} break
+        set buffer [[lindex $loads 0] getInst]
+        if {![regexp {^clk_delay_\d+$} [$buffer getName]]} break
+        lappend chain $buffer
+        set net [[$buffer findITerm Y] getNet]
+    }
+    set swaps 0
+    while {1} {
+        set into [clock_path_slack min $from $to]
+        set back [clock_path_slack min $to $from]
+        set launched [clock_path_slack max $from ""]
+        if {$into >= $margin_ps || $back <= $hold_reserve_ps || $launched <= $setup_reserve_ps
+                || $swaps >= $max_swaps} break
+        set done 0
+        foreach buffer $chain {
+            set new [flavour_step $buffer 1]
+            if {$new eq ""} continue
+            replace_cell [$buffer getName] $new
+            incr swaps
+            set done 1
+            break
+        }
+        if {!$done} break
+    }
+    puts [format "trim: %s delay chain of %d buffers, %d slowed, hold into %s %.1f ps, hold back %.1f ps, setup of its paths %.1f ps" \
+        $from [llength $chain] $swaps $to $into $back $launched]
+    return $swaps
+}
+
+# Make the clock leaf of registers that miss setup one flavour slower
+# For each endpoint that still misses setup after the swaps on its data
+# path, the buffer that drives its register's clock pin is swapped one
+# flavour slower, which clocks that register, and the others on the leaf,
+# a few ps later. A swap stays only if the endpoint gains, the worst setup
+# slack does not get worse and every hold slack stays above the reserve or
+# no worse than before; otherwise it is undone. Returns the number of
+# swaps kept.
+proc leaf_setup_swaps {hold_reserve_ps max_swaps} {
+    set kept 0
+    set tried {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        if {$kept >= $max_swaps} break
+        set end_pin [get_property $path_end endpoint]
+        set end_name [get_full_name $end_pin]
+        set cell [get_cells -of_objects $end_pin]
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {![llength $clock_pin]} continue
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {[dict exists $tried [$leaf getName]]} continue
+        dict set tried [$leaf getName] 1
+        set old [[$leaf getMaster] getName]
+        set new [flavour_step $leaf 1]
+        if {$new eq ""} continue
+        set end_before [get_property $end_pin slack_max]
+        set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        replace_cell [$leaf getName] $new
+        set end_after [get_property $end_pin slack_max]
+        set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$end_after > $end_before && $setup_after >= $setup_before
+                && ($hold_after >= $hold_reserve_ps || $hold_after >= $hold_before)} {
+            incr kept
+            puts [format "trim: clock leaf %s to %s for %s, its setup %.1f to %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+                [$leaf getName] $new $end_name $end_before $end_after $setup_after $hold_after]
+        } else {
+            replace_cell [$leaf getName] $old
+            puts [format "trim: clock leaf %s not slowed for %s (its setup %.1f to %.1f ps, setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps)" \
+                [$leaf getName] $end_name $end_before $end_after $setup_before $setup_after $hold_before $hold_after]
+        }
+    }
+    return $kept
 }
