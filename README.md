@@ -30,9 +30,11 @@ These stand in `signoff/pending`, each row keyed to the sign-off item
 that fails. Routing (0 violations, opens or shorts) and goals pass, and
 the levels item passes against the tile's own sign-off run on the tile
 GDS rebuilt in this build folder (SIGNOFF PASS, `runs/top_repair_route.rst`).
-The repair ECO (`TOP_REPAIR=1`) now routes to the end, but the top that
-it gives misses hold and setup by more in the flow's view (-18.9 and
--8.8 ps), so it is not the product (`runs/top_repair_route.rst`).
+The repair ECO (`TOP_REPAIR=1`) now routes to the end, and with the
+second trim that follows it (`b569e31`) the finished top reads setup
++6.6 ps and hold -0.3 ps in the flow's view, with 51 slew pins at SS;
+no sign-off run has judged that top yet, so the figures below are still
+those of the trimmed top (`runs/top_repair_route.rst`).
 
 ## Targets and results
 
