@@ -135,8 +135,9 @@ folder and the README, or says that the run has not been made.
        the channels between SRAM pairs.
      - top synthesis and post-tree cell counts
      - 34,347 at synthesis in the sign-off count, buffers and ties aside,
-       52,432 placed, 63,340 after the tree and 78,848 after the ECO's
-       1,440 slew and 14,077 hold buffers (runs/top_port_unshare.rst)
+       52,432 placed, 63,340 after the tree, 78,848 after the ECO's
+       1,440 slew and 14,077 hold buffers (runs/top_port_unshare.rst) and
+       79,062 after the repair ECO's 214 cells (runs/top_repair_route.rst)
    * - DR-14
      - The SRAM read budget used the un-derated 218 ps clock-to-output.
      - minor

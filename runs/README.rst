@@ -501,10 +501,10 @@ record of each run that decided something is in this folder.
    * - top_repair_route
      - top
      - 8305ca6 (tile of c5842f0)
-     - repair ECO on the trimmed top of top_port_unshare, routed to the end; not the product, no sign-off run (top finished again from the trim)
-     - -8.8 (flow's view, SS)
-     - -0.016
-     - -18.9 at FF (flow's view, 115 endpoints)
+     - repair ECO on the trimmed top of top_port_unshare, routed to the end, second trim, GDS and sign-off run of every check but drc (flow b569e31)
+     - +1.2 (sign-off, SS, every mode), +10.38 (flat timing, SS)
+     - 0
+     - +9.4 at SS, +4.2 at FF (sign-off); -5.69 at FF (flat timing)
      - not read
-     - 0 router violations after seven iterations; DRC not run
+     - 0 router violations, LVS clean at sign-off, DRC not run
      - 12,608.2

@@ -134,23 +134,132 @@ first iterations, which rip up the nets of a worker whether they are
 wired or not. The new setup miss is a broadcast hop from the root to a
 half bank, which the trim had met.
 
-The repaired top is not the product: it is worse than the trimmed top on
-setup and hold, which the rule of this work forbids. The top was finished
-again from the trim (``make top-finish TOP_REPAIR=0``): its DEF is the
-same as the one that the sign-off run of ``runs/top_port_unshare.rst``
-read, whose figures therefore still stand. ``TOP_REPAIR`` stays 0 by
-default.
+Second trim
+-----------
+
+The repaired top is worse than the trimmed top on setup and hold, so a
+second trim (``5_7_trim``, ``b569e31``) follows on the repaired top's own
+parasitics. It runs the first trim's swaps and two more, both on the
+clock network and both checked against the paths that they move: the
+delay chain between the ``axi_clk`` port and its tree (27 ``BUFx4``) is
+slowed one buffer at a time while hold from ``axi_clk`` into ``clk``
+misses by more than 5 ps, as long as hold back into ``axi_clk`` keeps
+15 ps and every path that ``axi_clk`` launches keeps 30 ps of setup; and
+the clock leaf of a register that still misses setup after the data-path
+swaps is made one flavour slower where the endpoint gains, the worst
+setup slack does not drop and hold stays above 5 ps or no worse. Its log:
+
+::
+
+   trim: clock leaf clkbuf_leaf_4_clk_trunk_68_out to BUFx8_ASAP7_75t_R for drain.ready_q_reg/D, its setup -6.4 to 1.7 ps, setup WNS 1.7 ps, hold WNS -18.9 ps
+   trim: slew round 1, 52 pins over the limit, 39 drivers swapped, 12 pins with no driver to speed
+   trim: slew round 3, 51 pins over the limit, 0 drivers swapped, 51 pins with no driver to speed
+   trim: axi_clk delay chain of 27 buffers, 11 slowed, hold into clk 4.6 ps, hold back 14.9 ps, setup of its paths 70.3 ps
+   trim: hold round 2, 2 paths under 5.0 ps, 0 swaps, 2 paths with no cell to slow, hold WNS 4.2 ps, setup WNS 1.7 ps
+   trim: 72 cells changed flavour, no cell added, moved or resized
+   report: stage 5_7_trim
+   report: setup WNS 1.7 ps, TNS 0.0 ps
+   report: hold WNS 4.2 ps
+
+A first run of this stage without the leaf swap left ``drain_valid`` to
+``drain.ready_q`` at -6.4 ps: its data path runs from the port through
+one hold buffer and the input buffer ``input119`` (a ``BUFx2``, SLVT,
+driving 23.9 fF with a slew of 133 ps at SS, since the repair moved the
+path's first gate onto its net) and six more SLVT gates. The finished top
+(``make top-finish``, extracted again) read setup +6.6 ps and hold
+-0.3 ps in the flow's view.
+
+In this build folder ``5_7_trim`` and the finish were run by their
+stage commands, with the environment that the make file gives them:
+``5_6_repair`` had been made by the make file from the scripts of
+``ae0c140`` less their later comments, and the make file would have run
+it again since those comments changed. The first trim, run again by the
+make file once its stage names came from ``TRIM_FROM`` and ``TRIM_TO``
+and the chain swap had been added (not yet the leaf swap, which also
+runs only where it is asked for), wrote a database byte for byte the
+same as before.
 
 Sign-off
 --------
 
-No sign-off run was made on the repaired top. On the finished top (the
-trim's), ``signoff run signoff/cae_top.toml --only levels`` now passes
-``cae_tile`` against the tile run above, and fails only on its pending
-row, which is removed. A run of the checks that do not read the layout
-(``--only lock,design,bench,coverage,mutants,equiv,gatesim``, 22 minutes
-at ``-j 3``) passed: bench 14 items, coverage 99.8% of lines and 99.8% of
-branches, mutants 28 of 30 and 17 of 20, the same as before.
+``signoff run signoff/cae_top.toml -j 11`` with every check but drc, on
+the top finished from the second trim; the items that had ended when
+this was written:
+
+::
+
+   FAIL  slack        63 of 68 items passed, 3708 s
+         pass setup/func/SS: 0.001186 ns (at least 0), drain_valid to drain.ready_q_reg/D
+         pass hold/func/FF: 0.004212 ns (at least 0), command_queue.queue.write_index[0]_reg/QN to command_queue.queue.write_index[1]_reg/D
+         pass setup/capture/SS: 0.001186 ns (at least 0), drain_valid to drain.ready_q_reg/D
+         pass hold/shift/FF: 0.004212 ns (at least 0), ...
+         fail pending/setup/func/SS: nothing fails under the pending row cae_top:slack:setup/func/SS: remove the row
+   OPEN  electrical   10 of 19 items passed, 3706 s
+         fail slew/func/SS: 51 pins over; worst hold23701/A 0.4907 ns (at most 0.32), wire22985/A 0.4753 ns (at most 0.32)
+         fail slew/func/TT: 35 pins over; ...
+         fail slew/func/FF: 30 pins over; worst hold23701/A 0.4611 ns (at most 0.32), output618/A 0.4508 ns (at most 0.32)
+
+Setup and hold are met at every corner in every mode: setup +1.2 ps at
+SS (``drain_valid`` to ``drain.ready_q``), hold +9.4 ps at SS, +4.4 ps at
+TT and +4.2 ps at FF. The slack item fails only on its five pending rows
+(setup in func and capture, hold at FF in three modes), which are
+removed. Lock, size, design, structure, equivalence, bench, coverage
+(99.8% of lines), mutants (28 of 30 and 17 of 20), gate simulation, RTL,
+placement, grid, crossings, parasitics, corners and LVS pass. Slew stays
+open under its pending row, now at 51, 35 and 30 pins (93, 61 and 57
+before); capacitance passes. Macros, routing, power, IR drop, clocks,
+SDC, constraints, exceptions, levels and goals had not ended.
+
+Against the top of ``runs/top_port_unshare.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Trimmed top (``ec277ea``)
+     - Repaired and trimmed again (``b569e31``)
+   * - setup at SS, func and capture
+     - -4.2 ps, 1 endpoint
+     - +1.2 ps
+   * - hold at FF, every mode
+     - -11.1 ps, 35 endpoints, TNS -120.5 ps
+     - +4.2 ps
+   * - pins over the slew limit at SS, TT and FF
+     - 93, 61 and 57, worst 0.549 ns
+     - 51, 35 and 30, worst 0.491 ns
+   * - flat timing, setup at SS
+     - +5.15 ps
+     - +10.38 ps
+   * - flat timing, hold at FF
+     - -11.15 ps, TNS -222.2 ps
+     - -5.69 ps, TNS -158.1 ps
+   * - core skew across the tile boundary, SS and FF
+     - 52.3 and 79.2 ps
+     - 52.8 and 80.9 ps
+   * - cells
+     - 78,848
+     - 79,062
+
+No figure is worse except the core skew at SS and FF, by 0.5 and 1.7 ps,
+within its 100 ps limit.
+
+Own checks
+----------
+
+- ``scripts/flat_timing.tcl``: setup met at SS in every mode (+10.38 ps
+  in func and capture), hold +9.40 ps at SS, hold -5.69 ps at FF in
+  func, capture and shift (TNS -158.1 ps, fails), worst
+  ``tiles[8].row_tile/collect_data[20]_reg/QN`` to
+  ``collect.bank_data[1044]_reg/D``, a tile output straight into a top
+  register, which sign-off times with the tile's FF view at +4.2 ps or
+  more; core skew 52.8 ps at SS and 80.9 ps at FF.
+- ``scripts/scan_shift.sh cae_top``: PASS, 36 chains, 72 checks.
+- ``scripts/vt_share.tcl``: PASS, SLVT 5.7% (79,062 cells).
+- ``scripts/drain_table.sh`` was not run again: the RTL and testbench are
+  those of ``runs/top_port_unshare.rst``, where it passed.
+- The tile's sign-off run and ``signoff run signoff/cae_top.toml --only
+  levels`` on the trimmed top, before the repair, passed ``cae_tile``;
+  the levels row was removed.
 
 Checks of this stage
 --------------------
@@ -165,12 +274,17 @@ Checks of this stage
 Next
 ----
 
-- Hold repair that survives the final routing: keep the ``axi_clk`` root
-  and the other clock trunks as routed (for example as special nets while
-  the data nets are laid again), or repair hold once more on the
-  repaired top's own parasitics with swaps alone.
-- The slew misses that the repair removes are long nets laid on M3 beside
-  the tile row (for example ``net24008``, 137 um of M3 from ``hold24045``
-  to ``wire23020``): the ECO before the second routing pass spaces its
-  wire buffers about 140 um apart, which the second pass then routes on
-  the thin layers.
+- Flat timing's hold at FF on tile outputs into the collection registers
+  (-5.69 ps, at least 10 ps worse than sign-off reads there with the
+  tile's FF view):
+  a hold margin at those endpoints in the second trim, or a later clock
+  for the tiles that miss, as the first trim's tile branch swaps do.
+- Slew: the 51 pins are long single-load nets of wire and hold buffers,
+  laid on M3 beside the tile row (for example ``net24008`` on the
+  trimmed top, 137 um of M3 from ``hold24045`` to ``wire23020``): the ECO
+  before the second routing pass spaces its wire buffers about 140 um
+  apart, which the second pass then routes on the thin layers. Closer
+  spacing there, or buffers in an ECO whose router keeps the clock wires.
+- The repair ECO's router lays clock nets again in its first iterations;
+  the second trim mends the arrivals that move, but a run whose clock
+  wires stay as routed would need no second balance.

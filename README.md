@@ -14,54 +14,51 @@ eight 256 x 128 SRAMs.
 
 The design is **not signed off**. The tile (`cae_tile`, 67.5 x 135.0 um at
 `c5842f0`) gives **SIGNOFF PASS** in its full sign-off run with `--record`,
-its die area goal met. The latest top (RTL `8305ca6`, with a test-mode
-bypass gate in each reset stage and stream counters that count a beat one
-cycle after its handshake, on that tile and the flow of `ec277ea`,
-`runs/top_port_unshare.rst`) routes with no router violation. In a
-sign-off run of every check but DRC it passes function (bench, coverage,
-mutants, gate simulation, equivalence, crossings), routing, LVS, IR drop,
-placement, grid, power, clock skew and clock pin slew, and constraints,
-and misses setup by 4.2 ps at SS on one endpoint in functional and
-capture mode (`drain_tile[3]` to `drain.ready_q`), hold by 11.1 ps at FF
-on 35 endpoints in every mode,
-and slew at 93 pins at SS, 61 at TT and 57 at FF (worst 0.549 ns
-against 0.32 ns). Register clock pin slew now passes (43.7 ps at TT).
-These stand in `signoff/pending`, each row keyed to the sign-off item
-that fails. Routing (0 violations, opens or shorts) and goals pass, and
-the levels item passes against the tile's own sign-off run on the tile
-GDS rebuilt in this build folder (SIGNOFF PASS, `runs/top_repair_route.rst`).
-The repair ECO (`TOP_REPAIR=1`) now routes to the end, and with the
-second trim that follows it (`b569e31`) the finished top reads setup
-+6.6 ps and hold -0.3 ps in the flow's view, with 51 slew pins at SS;
-no sign-off run has judged that top yet, so the figures below are still
-those of the trimmed top (`runs/top_repair_route.rst`).
+its die area goal met, on the GDS rebuilt in the current build folder as
+well. The latest top (RTL `8305ca6`, with a test-mode bypass gate in each
+reset stage and stream counters that count a beat one cycle after its
+handshake, on that tile and the flow of `b569e31`: the repair ECO routed
+to the end and a second trim, `runs/top_repair_route.rst`) routes with no
+router violation. In a sign-off run of every check but DRC it meets setup
+and hold at every corner in every mode (setup +1.2 ps at SS, hold +4.2 ps
+at FF) and passes function (bench, coverage, mutants, gate simulation,
+equivalence, crossings), LVS, placement, grid, parasitics and corners;
+it misses the slew limit at 51 pins at SS, 35 at TT and 30 at FF (worst
+0.491 ns against 0.32 ns), which stands in `signoff/pending`, keyed to
+its item. Routing, IR drop, power, clocks, constraints, levels and goals
+had not ended in that run when this was written (see the run record).
+Flat timing misses hold at FF by 5.69 ps on tile
+outputs into the collection registers (own check, listed in
+`signoff/pending`).
 
 ## Targets and results
 
 Figures from the latest runs: the tile of `c5842f0` (RTL `2aa9cc1`, tile
 unchanged since `1399c7f`) and its full sign-off run with `--record`
-(`runs/tile_outline.rst`), and the top of RTL `8305ca6` on the flow of
-`ec277ea`, built against that tile, with its sign-off run of every check
-but DRC and its own checks (`runs/top_port_unshare.rst`). Rows whose
-item that run did not reach give the earlier top of
-`runs/top_ring_fence.rst` (flow `e3b01a4`). Tile figures and the earlier
-top's are also in `runs/signoff.csv`. Figures that rest on the
+(`runs/tile_outline.rst`; the run on the GDS rebuilt in the current build
+folder gave the same figures), and the top of RTL `8305ca6` on the flow of
+`b569e31`, built against that tile, with its sign-off run of every check
+but DRC and its own checks (`runs/top_repair_route.rst`). Rows whose item
+that run did not reach give the top of `runs/top_port_unshare.rst` (flow
+`ec277ea`, the same layout before the repair ECO) or the earlier top of
+`runs/top_ring_fence.rst` (flow `e3b01a4`), as named. Tile figures and the
+earlier top's are also in `runs/signoff.csv`. Figures that rest on the
 typical-only SRAM model (power, IR drop, SRAM paths) are estimates.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top -4.2 ps at sign-off in functional and capture mode (1 endpoint, `drain_tile[3]` to `drain.ready_q`), +5.15 ps in flat timing | runs/tile_outline.rst, runs/top_port_unshare.rst |
-| Hold at SS and FF | 0 ps | tile +7.6 ps; top met at SS (+8.2 ps) and TT, -11.1 ps at FF in every mode (35 endpoints, TNS -120.5 ps, worst the scan hop `collect.bank_data[1098]` to `collect.bank_data[1093]`) | runs/tile_outline.rst, runs/top_port_unshare.rst |
+| Core clock, setup at SS, 0.63 V, 100 C | 941 ps | tile +16.0 ps; top +1.2 ps at sign-off in every mode (`drain_valid` to `drain.ready_q`), +10.38 ps in flat timing | runs/tile_outline.rst, runs/top_repair_route.rst |
+| Hold at SS and FF | 0 ps | tile +7.6 ps; top +9.4 ps at SS, +4.4 ps at TT and +4.2 ps at FF at sign-off in every mode; flat timing -5.69 ps at FF (TNS -158.1 ps, tile outputs into `collect.bank_data`) | runs/tile_outline.rst, runs/top_repair_route.rst |
 | 256 x 256 projection over a chunk | 4,096 cycles | 4,096 | bench run `workload` |
 | First drain beat at the east port | 12 cycles | 11 for every tile | bench run `drain`, table below |
 | Same drain latency for every tile | 0 | 0 | bench run `drain` |
 | Tile cells (planned size) | 56,000 | 37,985 at synthesis, 39,235 routed | runs/tile_outline.rst |
-| Top's own cells (planned size) | 32,000 at synthesis | 34,347 at synthesis without buffers and ties in sign-off's count (its size check passes, bound 48,000), 78,848 routed | runs/top_port_unshare.rst |
-| SLVT share | 28% | tile 0.0%; top 5.6% | runs/tile_outline.rst, runs/top_port_unshare.rst |
+| Top's own cells (planned size) | 32,000 at synthesis | 34,347 at synthesis without buffers and ties in sign-off's count (its size check passes, bound 48,000), 79,062 routed | runs/top_repair_route.rst |
+| SLVT share | 28% | tile 0.0%; top 5.7% | runs/tile_outline.rst, runs/top_repair_route.rst |
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
 | Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.26%, VSS 1.17% (estimates) | runs/tile_outline.rst, runs/top_port_unshare.rst |
-| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: setup, hold at FF and slew open (pending rows), router violations 0 and LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_port_unshare.rst |
+| Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: slew open (pending row), setup and hold met, LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_repair_route.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
 `m_res_data` with the result FIFO empty (`scripts/drain_table.sh` on the
@@ -99,45 +96,37 @@ top 28 of 30 and 17 of 20 on the RTL and testbench of `8305ca6`;
 survivors in `runs/mutants.rst`), the tile as a whole (SIGNOFF PASS at 60%
 utilization), the hand-off views with their read-back (`make views`), and
 CI (`bash .ci/run`, nine steps), which passes in a fresh clone with an
-empty HOME at `ec277ea`. On the top of `runs/top_port_unshare.rst` the
-scan shift simulation passes through all 36 chains, the SLVT share is
-5.6%, the drain table gives 11 cycles for every tile, every test-mode
-reset bypass path meets setup, and flat timing meets setup at SS
-(+5.15 ps) with a core skew of 52.3 ps at SS and 79.2 ps at FF across the
-tile boundary.
+empty HOME at `ec277ea` (a run at `95c46ac`, whose flow is this one's, was going when this was written). The top's setup and hold at sign-off are met in
+every mode and corner since the repair ECO and the second trim
+(`runs/top_repair_route.rst`). On that top the scan shift simulation
+passes through all 36 chains, the SLVT share is 5.7%, and flat timing
+meets setup at SS (+10.38 ps) and hold at SS (+9.40 ps) with a core skew
+of 52.8 ps at SS and 80.9 ps at FF across the tile boundary. The drain
+table (11 cycles for every tile) is from the same RTL and testbench
+(`runs/top_port_unshare.rst`).
 
 Open, each listed in `signoff/pending`:
 
-- the top's setup: -4.2 ps at SS in functional and capture mode on one
-  endpoint, `drain_tile[3]` to `drain.ready_q`. The ECO moved that load
-  ahead of the port's hold buffers onto the port's input buffer, a `BUFx2`
-  at the east edge that now drives 29.6 fF across about 140 um, and every
-  cell of the path is already SLVT. Sizing that buffer up, or taking out
-  the three hold buffers ahead of it (117 ps of hold slack left at FF),
-  needs an ECO on the routed top;
-- the top's hold at FF: -11.1 ps on 35 endpoints in every mode (TNS
-  -120.5 ps), worst the scan hop `collect.bank_data[1098]` to
-  `collect.bank_data[1093]` between two clock branches; hold at SS and TT
-  is met. The trim has no cell left to slow on these paths;
-- the top's slew: 93 pins at SS, 61 at TT and 57 at FF (worst `wire23020/A`,
-  the input of a wire buffer that the ECO added, at 0.549 ns against
-  0.32 ns); capacitance and fanout pass. The trim has no faster driver
-  for 93 of them;
-- the repair ECO that adds delay cells and buffers on the routed top
-  (`TOP_REPAIR=1`, `flow/top/repair.tcl`, off by default) routes to the
-  end when it lays every data wire again (`TOP_REPAIR_WIRES=data`, 72
-  minutes, 0 router violations): routing the changed nets alone stopped
-  with DRT-1231 on untouched register pins at the start of the router's
-  third iteration. On the top of `runs/top_repair_route.rst` it added 214
-  cells and halved the slew misses (52 pins at SS in the flow's view), but
-  the router laid the `axi_clk` root net again 22 ps faster at FF, so hold
-  from the AXI4-Lite registers into the command queue missed by 18.9 ps,
-  and a broadcast hop missed setup by 8.8 ps; no sign-off run was made on
-  it, and the top stays the trimmed one;
-- flat timing: hold -11.15 ps at FF (TNS -222.2 ps in functional mode,
-  worst the same scan hop as at sign-off); setup and the core skew are met;
+- the top's slew: 51 pins at SS, 35 at TT and 30 at FF (worst
+  `hold23701/A`, the input of a hold buffer, at 0.491 ns against
+  0.32 ns); capacitance passes. The misses are long single-load nets of
+  wire and hold buffers laid on M3 beside the tile row, whose drivers
+  have no faster flavour left;
+- flat timing: hold -5.69 ps at FF in every mode (TNS -158.1 ps), worst
+  `tiles[8]` `collect_data[20]` into `collect.bank_data[1044]`, a tile
+  output straight into a top register, which sign-off reads at +4.2 ps or
+  more with the tile's FF view; setup, hold at SS and the core skew are
+  met;
 - no scan lockup latches: chains that cross clock branches are repaired
   for hold by buffers only.
+
+The repair ECO (`TOP_REPAIR=1`, on by default since `b569e31`) lays
+every data wire of the top again, since routing only the changed nets
+stopped with DRT-1231 on untouched register pins at the start of the
+router's third iteration; its router moves clock arrivals by up to
+22 ps at FF, which the second trim (`5_7_trim`) mends by swaps. The
+top finished from the first trim alone (`TOP_REPAIR=0`, the layout of
+`runs/top_port_unshare.rst`) is kept as an option of the same make file.
 
 ## Release 1.0
 
