@@ -207,8 +207,12 @@ removed. Lock, size, design, structure, equivalence, bench, coverage
 (99.8% of lines), mutants (28 of 30 and 17 of 20), gate simulation, RTL,
 placement, grid, crossings, parasitics, corners and LVS pass. Slew stays
 open under its pending row, now at 51, 35 and 30 pins (93, 61 and 57
-before); capacitance passes. Macros, routing, power, IR drop, clocks,
-SDC, constraints, exceptions, levels and goals had not ended.
+before); capacitance passes. Clocks pass (register clock pin slew
+43.8 ps at TT, port skew 21.2 ps at SS), and so do SDC, constraints,
+exceptions and macros. Power passes at 351.8 mW on the workload at TT:
+each tile now counts with the 16.15 mW of the tile's own run, which the
+earlier run, with no tile run on this GDS, did not have (93.43 mW then).
+Routing, IR drop, levels and goals had not ended when this was written.
 
 Against the top of ``runs/top_port_unshare.rst``:
 

@@ -25,8 +25,9 @@ at FF) and passes function (bench, coverage, mutants, gate simulation,
 equivalence, crossings), LVS, placement, grid, parasitics and corners;
 it misses the slew limit at 51 pins at SS, 35 at TT and 30 at FF (worst
 0.491 ns against 0.32 ns), which stands in `signoff/pending`, keyed to
-its item. Routing, IR drop, power, clocks, constraints, levels and goals
-had not ended in that run when this was written (see the run record).
+its item. Clocks (clock pin slew 43.8 ps at TT), power, SDC, constraints and macros
+pass; routing, IR drop, levels and goals had not ended in that run when
+this was written (see the run record).
 Flat timing misses hold at FF by 5.69 ps on tile
 outputs into the collection registers (own check, listed in
 `signoff/pending`).
@@ -96,7 +97,7 @@ top 28 of 30 and 17 of 20 on the RTL and testbench of `8305ca6`;
 survivors in `runs/mutants.rst`), the tile as a whole (SIGNOFF PASS at 60%
 utilization), the hand-off views with their read-back (`make views`), and
 CI (`bash .ci/run`, nine steps), which passes in a fresh clone with an
-empty HOME at `ec277ea` (a run at `95c46ac`, whose flow is this one's, was going when this was written). The top's setup and hold at sign-off are met in
+empty HOME at `95c46ac`, whose flow is this one's. The top's setup and hold at sign-off are met in
 every mode and corner since the repair ECO and the second trim
 (`runs/top_repair_route.rst`). On that top the scan shift simulation
 passes through all 36 chains, the SLVT share is 5.7%, and flat timing
