@@ -212,7 +212,11 @@ before); capacitance passes. Clocks pass (register clock pin slew
 exceptions and macros. Power passes at 351.8 mW on the workload at TT:
 each tile now counts with the 16.15 mW of the tile's own run, which the
 earlier run, with no tile run on this GDS, did not have (93.43 mW then).
-Routing, IR drop, levels and goals had not ended when this was written.
+IR drop passes at 1.33% on VDD and 1.22% on VSS (1.26% and 1.17%
+before, with the tiles' power now counted). Routing, levels and goals
+had not ended when this was written, about 2 hours 15 minutes into the
+run; the router itself left 0 violations, and levels passed in the run
+of ``--only levels`` on the same tile GDS.
 
 Against the top of ``runs/top_port_unshare.rst``:
 
@@ -258,6 +262,10 @@ Own checks
   register, which sign-off times with the tile's FF view at +4.2 ps or
   more; core skew 52.8 ps at SS and 80.9 ps at FF.
 - ``scripts/scan_shift.sh cae_top``: PASS, 36 chains, 72 checks.
+- CI (``bash .ci/run`` in a fresh clone with an empty HOME, at
+  ``95c46ac``, whose flow is that of this top): 9 passed, 0 failed. An
+  earlier CI run in this session failed in its top function step because
+  stopping a sign-off run by name also stopped CI's own sign-off process.
 - ``scripts/vt_share.tcl``: PASS, SLVT 5.7% (79,062 cells).
 - ``scripts/drain_table.sh`` was not run again: the RTL and testbench are
   those of ``runs/top_port_unshare.rst``, where it passed.

@@ -25,9 +25,9 @@ at FF) and passes function (bench, coverage, mutants, gate simulation,
 equivalence, crossings), LVS, placement, grid, parasitics and corners;
 it misses the slew limit at 51 pins at SS, 35 at TT and 30 at FF (worst
 0.491 ns against 0.32 ns), which stands in `signoff/pending`, keyed to
-its item. Clocks (clock pin slew 43.8 ps at TT), power, SDC, constraints and macros
-pass; routing, IR drop, levels and goals had not ended in that run when
-this was written (see the run record).
+its item. Clocks (clock pin slew 43.8 ps at TT), power, IR drop (1.33%), SDC,
+constraints and macros pass; routing, levels and goals had not ended in
+that run when this was written (see the run record).
 Flat timing misses hold at FF by 5.69 ps on tile
 outputs into the collection registers (own check, listed in
 `signoff/pending`).
@@ -58,7 +58,7 @@ typical-only SRAM model (power, IR drop, SRAM paths) are estimates.
 | SLVT share | 28% | tile 0.0%; top 5.7% | runs/tile_outline.rst, runs/top_repair_route.rst |
 | Tile outline, twice as tall as wide, 60% | 60%, die at most 9,500 um2 | 67.5 x 135.0 um, 9,112.5 um2, cells 59.8% of the die after routing | runs/tile_outline.rst |
 | Channels between tiles | 10 um | 8.10 um | runs/top_ring_fence.rst |
-| Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.26%, VSS 1.17% (estimates) | runs/tile_outline.rst, runs/top_port_unshare.rst |
+| Static IR drop | 1% tile, 2% top | tile 0.14%; top VDD 1.33%, VSS 1.22% (estimates) | runs/tile_outline.rst, runs/top_repair_route.rst |
 | Sign-off, every level | SIGNOFF PASS | tile SIGNOFF PASS; top not passed: slew open (pending row), setup and hold met, LVS clean, DRC not run on this top | runs/tile_outline.rst, runs/top_repair_route.rst |
 
 Drain latency for every tile, from the accepting edge to the beat on
