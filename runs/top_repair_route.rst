@@ -213,10 +213,13 @@ exceptions and macros. Power passes at 351.8 mW on the workload at TT:
 each tile now counts with the 16.15 mW of the tile's own run, which the
 earlier run, with no tile run on this GDS, did not have (93.43 mW then).
 IR drop passes at 1.33% on VDD and 1.22% on VSS (1.26% and 1.17%
-before, with the tiles' power now counted). Routing, levels and goals
-had not ended when this was written, about 2 hours 15 minutes into the
-run; the router itself left 0 violations, and levels passed in the run
-of ``--only levels`` on the same tile GDS.
+before, with the tiles' power now counted). Routing (0 violations, opens
+or shorts), levels and goals pass. The run (2 hours 16 minutes) ended
+with::
+
+   SIGNOFF FAIL cae_top (not signed off): 26 passed; failed: slack; open: electrical; not applicable: antenna; not run: frozen, drc, rebuilt, faults, record
+
+where slack fails only on the five pending rows that are now removed.
 
 Against the top of ``runs/top_port_unshare.rst``:
 
